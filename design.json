@@ -1,0 +1,97 @@
+{
+  "top": "wfs",
+  "files": [
+    "rtl/wfs_pkg.sv",
+    "rtl/wfs.sv",
+    "rtl/wfs_apb_bridge.sv",
+    "rtl/wfs_clock_gate.sv",
+    "rtl/wfs_coef_buffer.sv",
+    "rtl/wfs_interp.sv",
+    "rtl/wfs_lane.sv",
+    "rtl/wfs_lane_channel.sv",
+    "rtl/wfs_regs.sv",
+    "rtl/wfs_reset_sync.sv",
+    "rtl/wfs_sequencer.sv",
+    "rtl/wfs_sine_rom.sv",
+    "rtl/wfs_spine.sv",
+    "rtl/wfs_sram.sv",
+    "rtl/wfs_stream.sv",
+    "rtl/wfs_sync.sv",
+    "rtl/wfs_tile.sv",
+    "rtl/wfs_tile_accum.sv",
+    "rtl/wfs_tile_lane.sv",
+    "rtl/wfs_weight_buffer.sv",
+    "rtl/wfs_weight_compute.sv",
+    "rtl/wfs_weight_unit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wfs_tb",
+    "files": [
+      "model/wfs_model_pkg.sv",
+      "tb/wfs_tb_pkg.sv",
+      "tb/wfs_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=random",
+      "+test=swap",
+      "+test=stream",
+      "+test=apb",
+      "+test=resets",
+      "+test=corners"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/wfs_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "wfs_tile"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/wfs.mk",
+    "sdc": [
+      "constraints/wfs_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

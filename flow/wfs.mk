@@ -1,0 +1,58 @@
+# Winnipeg-WFS top level: settings of the layout flow, by stage
+ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TILE_VIEWS := $(ROOT)/build/wfs_tile/views
+
+export DESIGN_NAME = wfs
+export DESIGN_NICKNAME = wfs
+export PLATFORM = ihp-sg13g2
+
+# synthesis (the netlist comes from the project's own step)
+export SYNTH_NETLIST_FILES = $(ROOT)/build/wfs/synth/wfs.v
+export SDC_FILE = $(ROOT)/constraints/wfs_func.sdc
+export FLOW_SCAN_FREE = 1
+
+# macros: the SRAMs and the placed tile's abstract
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/wfs_tile.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/wfs_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/wfs_tile_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/wfs_tile_typ.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# corners
+export CORNERS = slow fast
+export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+
+# floorplan
+#
+# The four tiles (1,723.68 x 393.12 um each) stack on the east side with
+# 22.68 um (6 row) channels, which sets the core height: 434 rows, 1,640.52 um.
+# The rest of the core holds the top's own cells with every flop at scan flop
+# area and 17.5% growth, and the 14 SRAMs, at 62%:
+#
+#   synthesized (own cells)            768,339 um2, 11,281 flops
+#   flops at 63.504 um2 (+14.515)      932,085 um2
+#   with 17.5% growth                1,095,200 um2
+#   SRAMs, 14 x 49,489 um2             692,839 um2
+#   core without the tiles at 62%    2,883,934 um2
+#   with the tiles (2,710,452 um2)   5,594,386 um2 = 3,410.40 x 1,640.52 um
+#
+# The die adds 10 sites and two rows on each side.
+export DIE_AREA = 0 0 3420.0 1655.64
+export CORE_AREA = 4.8 7.56 3415.2 1648.08
+export POST_FLOORPLAN_TCL = $(ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(ROOT)/flow/wfs_macros.tcl
+export MACRO_PLACE_HALO = 40 40
+export PDN_TCL = $(ROOT)/flow/wfs_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/wfs_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/wfs_scan.tcl
+
+# routing: signals on Metal2 to Metal5, supply pins on TopMetal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,45 @@
+# Element tile: settings of the layout flow, by stage
+ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export DESIGN_NAME = wfs_tile
+export DESIGN_NICKNAME = wfs_tile
+export PLATFORM = ihp-sg13g2
+
+# synthesis (the netlist comes from the project's own step)
+export SYNTH_NETLIST_FILES = $(ROOT)/build/wfs_tile/synth/wfs_tile.v
+export SDC_FILE = $(ROOT)/constraints/wfs_tile_func.sdc
+export FLOW_SCAN_FREE = 1
+
+# corners
+export CORNERS = slow fast
+export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+
+# floorplan
+#
+# The tile is one of four stacked along the top's east edge, so its height is
+# a quarter of the top's core height (about 1.61 mm for a core twice as wide
+# as tall) less three 20 um channels: 102 rows of 3.78 um, 385.56 um. Its
+# width holds the synthesized cells with every flop at scan flop area and an
+# allowance of 17.5% for the clock tree, repair and hold cells, at 68%:
+#
+#   synthesized                        332,285 um2, 3,531 flops
+#   flops at 63.504 um2 (+14.515)      383,538 um2
+#   with 17.5% growth                  450,657 um2
+#   core at 68%                        662,731 um2 = 1,718.88 x 385.56 um
+#
+# The die adds 5 sites and one row on each side for the ends of the grid.
+export DIE_AREA = 0 0 1723.68 393.12
+export CORE_AREA = 2.4 3.78 1721.28 389.34
+export POST_FLOORPLAN_TCL = $(ROOT)/flow/scan_replace.tcl
+export PDN_TCL = $(ROOT)/flow/wfs_tile_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.72
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/wfs_tile_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/wfs_tile_scan.tcl
+
+# routing: signals on Metal2 to Metal4, supply pins on Metal5
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4

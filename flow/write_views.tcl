@@ -1,0 +1,31 @@
+# Timing view and abstract of a placed block, one corner a session
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner $::env(VIEW_CORNER)
+set name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
+
+read_liberty $platform/lib/sg13g2_stdcell_$name.lib
+read_db $::env(STAGE_ODB)
+
+# The views leave out the ports' driving cells: the one on the clock port
+# would count into every arc of the model.
+set in [open $::env(STAGE_SDC)]
+set kept {}
+foreach line [split [read $in] \n] {
+  if {![string match set_driving_cell* $line]} {
+    lappend kept $line
+  }
+}
+close $in
+set view_sdc $::env(VIEW_DIR)/view_$corner.sdc
+set out [open $view_sdc w]
+puts $out [join $kept \n]
+close $out
+read_sdc $view_sdc
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name [current_design]_$corner $::env(VIEW_DIR)/[current_design]_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/[current_design].lef
+}
