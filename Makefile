@@ -1,4 +1,4 @@
-# Winnipeg-WFS: build of each level, from synthesis to placement
+# Winnipeg-WFS: build of each level, from synthesis to GDS
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -16,17 +16,26 @@ RTL_wfs_tile := rtl/wfs_pkg.sv $(WRAPPERS) $(TILE_RTL)
 RTL_wfs := $(filter-out $(TILE_RTL),$(RTL))
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 
-# views of the tile that the top reads: its abstract, written from its placement
+# views of the tile that the top reads: its abstract, written from its routed layout
 TILE_VIEWS := build/wfs_tile/views
+TILE_VIEW_FILES := $(TILE_VIEWS)/wfs_tile.lef $(foreach c,fast typ slow,$(TILE_VIEWS)/wfs_tile_$(c).lib)
 MACRO_LIBS_wfs := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/wfs_tile_slow.lib
+MACRO_LIBS_FAST_wfs := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/wfs_tile_fast.lib
 MACRO_LEFS_wfs := $(SRAM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/wfs_tile.lef
 
-.PHONY: all synth floorplan place check clean FORCE $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) equivalence-$(l))
-all: place
+.PHONY: all synth floorplan place cts grt route final views check check-flow-bad clean FORCE
+STAGES := synth floorplan place cts grt route final
+.PHONY: $(foreach l,$(LEVELS),$(foreach s,$(STAGES),$(s)-$(l)) equivalence-$(l) check-layout-$(l))
+all: final
 
 synth: $(foreach l,$(LEVELS),synth-$(l))
 floorplan: $(foreach l,$(LEVELS),floorplan-$(l))
 place: $(foreach l,$(LEVELS),place-$(l))
+cts: $(foreach l,$(LEVELS),cts-$(l))
+grt: $(foreach l,$(LEVELS),grt-$(l))
+route: $(foreach l,$(LEVELS),route-$(l))
+final: $(foreach l,$(LEVELS),final-$(l))
+views: $(TILE_VIEW_FILES)
 
 # A stage starts again only when the content of its inputs changes: each
 # stamp holds their checksums and is rewritten only when those differ.
@@ -40,12 +49,28 @@ endef
 synth_inputs_wfs_tile = $(RTL_wfs_tile) tools/synth.tcl constraints/wfs_tile_func.sdc constraints/wfs_tile_ports.sdc
 synth_inputs_wfs = $(RTL_wfs) tools/synth.tcl constraints/wfs_func.sdc constraints/wfs_ports.sdc \
   $(TILE_VIEWS)/wfs_tile.lef $(TILE_VIEWS)/wfs_tile_slow.lib
-floorplan_inputs = build/$(1)/synth/$(1).v flow/$(1).mk flow/scan_replace.tcl flow/$(1)_pdn.tcl \
+floorplan_inputs = build/$(1)/synth/$(1).v flow/$(1).mk flow/tracks.tcl flow/scan_replace.tcl flow/$(1)_pdn.tcl \
   $(wildcard flow/$(1)_macros.tcl) constraints/$(1)_func.sdc constraints/$(1)_ports.sdc \
   $(if $(filter wfs,$(1)),$(TILE_VIEWS)/wfs_tile.lef $(TILE_VIEWS)/wfs_tile_slow.lib)
 place_inputs = build/$(1)/floorplan.odb flow/$(1).mk flow/$(1)_pins.tcl flow/$(1)_scan.tcl flow/scan_chains.tcl
+cts_inputs = build/$(1)/placed.odb flow/$(1).mk flow/post_cts.tcl $(wildcard flow/$(1)_cts.tcl flow/$(1)_post_cts.tcl) \
+  constraints/$(1)_func.sdc constraints/$(1)_ports.sdc
+grt_inputs = build/$(1)/cts.odb flow/$(1).mk flow/$(1)_route.tcl
+route_inputs = build/$(1)/grt.odb flow/$(1).mk
+final_inputs = build/$(1)/routed.odb flow/$(1).mk $(if $(filter wfs,$(1)),build/wfs_tile/final.gds)
 
 ORFS_RESULTS = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+ORFS_REPORTS = build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
+
+# Database, DEF, netlist and timing report of stage $(2) of level $(1), from
+# the flow's result $(3)
+save_stage = cp $(call ORFS_RESULTS,$(1))/$(3).odb build/$(1)/$(2).odb && \
+  STAGE_ODB=build/$(1)/$(2).odb STAGE_DEF=build/$(1)/$(2).def STAGE_NETLIST=build/$(1)/$(2).v \
+    $(call layout_script,flow/write_def.tcl) > build/$(1)/$(2)_def.log 2>&1 && \
+  LEVEL=$(1) STAGE=$(2) STAGE_ODB=build/$(1)/$(2).odb REPORT=build/$(1)/$(2)_timing.rpt \
+    MACRO_LIBS_SLOW="$(MACRO_LIBS_$(1))" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))" \
+    $(call layout_script,flow/report_timing.tcl) > build/$(1)/$(2)_timing.log 2>&1 && \
+  head -n 7 build/$(1)/$(2)_timing.rpt
 
 define level_rules
 build/$(1)/synth/inputs.sha: $$(synth_inputs_$(1)) FORCE
@@ -69,30 +94,99 @@ build/$(1)/place.sha: $$(call place_inputs,$(1)) FORCE
 
 build/$(1)/placed.odb: build/$(1)/place.sha
 	$$(call layout,$(1),do-place)
-	cp $$(call ORFS_RESULTS,$(1))/3_place.odb $$@
-	STAGE_ODB=$$@ STAGE_DEF=build/$(1)/placed.def STAGE_NETLIST=build/$(1)/placed.v $$(call layout_script,flow/write_def.tcl)
-	LEVEL=$(1) STAGE_ODB=$$@ REPORT=build/$(1)/placed_timing.rpt $$(call layout_script,flow/report_timing.tcl)
+	$$(call save_stage,$(1),placed,3_place)
+
+build/$(1)/cts.sha: $$(call cts_inputs,$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/cts.odb: build/$(1)/cts.sha
+	$$(call layout,$(1),do-cts)
+	$$(call save_stage,$(1),cts,4_cts)
+
+build/$(1)/grt.sha: $$(call grt_inputs,$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/grt.odb: build/$(1)/grt.sha
+	$$(call layout,$(1),do-grt)
+	$$(call save_stage,$(1),grt,5_1_grt)
+
+build/$(1)/route.sha: $$(call route_inputs,$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/routed.odb: build/$(1)/route.sha
+	$$(call layout,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(call save_stage,$(1),routed,5_route)
+	cp $$(call ORFS_REPORTS,$(1))/5_route_drc.rpt build/$(1)/routed_drc.rpt
+
+build/$(1)/final.sha: $$(call final_inputs,$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/final.gds: build/$(1)/final.sha
+	$$(call layout,$(1),do-finish do-gds)
+	$$(call save_stage,$(1),final,6_final)
+	cp $$(call ORFS_RESULTS,$(1))/6_final.def build/$(1)/final.def
+	cp $$(call ORFS_RESULTS,$(1))/6_final.v build/$(1)/final.v
+	cp $$(call ORFS_RESULTS,$(1))/6_final.gds build/$(1)/final.gds
 
 synth-$(1): build/$(1)/synth/$(1).v
 floorplan-$(1): build/$(1)/floorplan.odb
 place-$(1): build/$(1)/placed.odb
+cts-$(1): build/$(1)/cts.odb
+grt-$(1): build/$(1)/grt.odb
+route-$(1): build/$(1)/routed.odb
+final-$(1): build/$(1)/final.gds
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
-# abstract of the placed tile for the top, one corner a session
-$(TILE_VIEWS)/wfs_tile.lef $(TILE_VIEWS)/wfs_tile_slow.lib: build/wfs_tile/placed.odb
+# abstract of the routed tile for the top, one corner a session
+$(TILE_VIEW_FILES) &: build/wfs_tile/routed.odb flow/write_views.tcl
 	@mkdir -p $(TILE_VIEWS)
 	for corner in fast typ slow; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) STAGE_ODB=$< STAGE_SDC=$(call ORFS_RESULTS,wfs_tile)/3_place.sdc \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) STAGE_ODB=$< STAGE_SDC=$(call ORFS_RESULTS,wfs_tile)/5_route.sdc \
 	    $(call layout_script,flow/write_views.tcl) > $(TILE_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 
-# equivalence of the last netlist of each level with its RTL
+# Equivalence of a level's netlist with its RTL: that of stage EQUIVALENCE_STAGE,
+# by default the last one that CI builds
+EQUIVALENCE_STAGE ?= routed
 define equivalence_rules
-equivalence-$(1): build/$(1)/placed.odb
-	$$(call equivalence,$(1),build/$(1)/placed.v)
+equivalence-$(1):
+	$$(call equivalence,$(1),build/$(1)/$$(EQUIVALENCE_STAGE).v)
 endef
 $(foreach l,$(LEVELS),$(eval $(call equivalence_rules,$(l))))
+
+# layout pictures for the documents, from each level's final DEF
+.PHONY: pictures
+pictures: doc/wfs_tile.png doc/wfs.png
+doc/%.png: build/%/final.gds flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$*/final.def IMAGE=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  openroad -no_init -no_splash -exit flow/layout_image.tcl > build/$*/picture.log 2>&1
+
+# Faults of a level's layout at stage CHECK_STAGE that CI fails on
+CHECK_STAGE ?= routed
+define layout_check_rules
+check-layout-$(1):
+	LEVEL=$(1) STAGE=$$(CHECK_STAGE) STAGE_ODB=build/$(1)/$$(CHECK_STAGE).odb REPORT=build/$(1)/$$(CHECK_STAGE)_check.rpt \
+	  MACRO_LIBS_SLOW="$(MACRO_LIBS_$(1))" $(call layout_script,flow/check_layout.tcl) > build/$(1)/$$(CHECK_STAGE)_check.log 2>&1
+	python3 scripts/check_flow.py $(1) $$(CHECK_STAGE)
+endef
+$(foreach l,$(LEVELS),$(eval $(call layout_check_rules,$(l))))
+
+# The flow check on spoiled inputs, which it must fail: a constraint on a
+# port that the tile lacks, and a timing report with a setup miss.
+FLOW_BAD := build/checks/flow_bad
+check-flow-bad: build/wfs_tile/routed.odb
+	rm -rf $(FLOW_BAD) && mkdir -p $(FLOW_BAD)/wfs_tile
+	sed 's/^set tile_mode func/set_false_path -from [get_ports no_such_port]\n&/' constraints/wfs_tile_func.sdc > $(FLOW_BAD)/func.sdc
+	CHECK_SDC=$(FLOW_BAD)/func.sdc LEVEL=wfs_tile STAGE=routed STAGE_ODB=build/wfs_tile/routed.odb \
+	  REPORT=$(FLOW_BAD)/wfs_tile/routed_check.rpt $(call layout_script,flow/check_layout.tcl) > $(FLOW_BAD)/check.log 2>&1
+	sed 's/^wns .*/wns -0.100 ns (setup, slow)/' build/wfs_tile/routed_timing.rpt > $(FLOW_BAD)/wfs_tile/routed_timing.rpt
+	cp build/wfs_tile/routed_drc.rpt $(FLOW_BAD)/wfs_tile/
+	if python3 scripts/check_flow.py wfs_tile routed --build $(FLOW_BAD) --pending /dev/null > $(FLOW_BAD)/result.log; then exit 1; fi
+	cat $(FLOW_BAD)/result.log
+	grep -q '^FAIL  unmatched_constraints: 2' $(FLOW_BAD)/result.log
+	grep -q '^FAIL  setup slack at the slow corner: -0.100 ns' $(FLOW_BAD)/result.log
+	@echo "the flow check failed on its spoiled inputs"
 
 # share of flops behind clock gates in each placed level
 .PHONY: check-gating

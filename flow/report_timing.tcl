@@ -1,21 +1,54 @@
-# Setup at the slow corner on a placed stage, in the functional mode as signed off
+# Setup at the slow corner and hold at the fast one on a saved stage, in the
+# functional mode as signed off. Stages behind the tree time propagated
+# clocks, the routed ones extracted wires.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set level $::env(LEVEL)
+set stage $::env(STAGE)
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib [split [string trim [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : ""}]]] {
-  read_liberty $lib
+define_corners slow fast
+foreach corner {slow fast} name {slow_1p08V_125C fast_1p32V_m40C} {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$name.lib
+}
+foreach lib [split [string trim [expr {[info exists ::env(MACRO_LIBS_SLOW)] ? $::env(MACRO_LIBS_SLOW) : ""}]]] {
+  read_liberty -corner slow $lib
+}
+foreach lib [split [string trim [expr {[info exists ::env(MACRO_LIBS_FAST)] ? $::env(MACRO_LIBS_FAST) : ""}]]] {
+  read_liberty -corner fast $lib
 }
 read_db $::env(STAGE_ODB)
+
+set built [expr {$stage in {cts grt routed final}}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/${level}_func.sdc
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
-estimate_parasitics -placement
+switch $stage {
+  floorplan - placed - cts {
+    estimate_parasitics -placement
+  }
+  grt {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  }
+  default {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  }
+}
 
 set out [open $::env(REPORT) w]
-puts $out "$level at placement, slow corner, functional mode"
-puts $out "wns [format %.3f [sta::worst_slack -max]] ns"
-puts $out "tns [format %.3f [sta::total_negative_slack -max]] ns"
+puts $out "$level at stage $stage, functional mode"
+puts $out "wns [format %.3f [sta::worst_slack -max -corner slow]] ns (setup, slow)"
+puts $out "tns [format %.3f [sta::total_negative_slack -max -corner slow]] ns (setup, slow)"
+puts $out "setup_fast [format %.3f [sta::worst_slack -max -corner fast]] ns"
+puts $out "hold_slow [format %.3f [sta::worst_slack -min -corner slow]] ns"
+puts $out "hold [format %.3f [sta::worst_slack -min -corner fast]] ns (hold, fast)"
+puts $out "hold_tns [format %.3f [sta::total_negative_slack -min -corner fast]] ns (hold, fast)"
 close $out
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $::env(REPORT)
-report_tns >> $::env(REPORT)
-report_wns >> $::env(REPORT)
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $::env(REPORT)
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $::env(REPORT)
+report_clock_skew >> $::env(REPORT)
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT)

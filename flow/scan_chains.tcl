@@ -57,6 +57,23 @@ proc scan_first_stage {inst clock clock_of} {
   return 0
 }
 
+# A flop whose reset pin is tied off holds whatever it powers up with, so
+# a chain that ends on one shows an unknown scan output after reset.
+proc scan_has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # The flops of one chain in snake order: strips from west to east, each taken
 # north to south and south to north in turn. With back, the chain runs east
 # along the north half and west along the south half, so that it ends near
@@ -153,11 +170,16 @@ proc stitch_scan_chains {chains strip back} {
     dict set index $clock [expr {$band + 1}]
     set order [scan_order [dict get $bands $clock $band] $strip $back]
 
-    # keep a synchronizer's first stage off the end
+    # The chain ends on the flop nearest its end that has a reset and is
+    # no synchronizer's first stage.
     set end [expr {[llength $order] - 1}]
     set safe $end
-    while {$safe > 0 && [scan_first_stage [lindex $order $safe] $clock $clock_of]} {
+    while {$safe >= 0 && ([scan_first_stage [lindex $order $safe] $clock $clock_of]
+                          || ![scan_has_reset [lindex $order $safe]])} {
       incr safe -1
+    }
+    if {$safe < 0} {
+      utl::error FLW 6 "Chain $scan_in to $scan_out has no flop with a reset to end on."
     }
     if {$safe != $end} {
       set last [lindex $order $safe]
@@ -192,6 +214,6 @@ proc stitch_scan_chains {chains strip back} {
       }
     }
     $bterm connect $previous
-    utl::info FLW 4 "Scan chain $scan_in to $scan_out on $clock: [llength $order] flops."
+    utl::info FLW 4 "Scan chain $scan_in to $scan_out on $clock: [llength $order] flops, ending on [[lindex $order end] getName]."
   }
 }

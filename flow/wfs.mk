@@ -18,7 +18,7 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/wfs_tile.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/wfs_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/wfs_tile_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/wfs_tile_typ.lib
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(ROOT)/build/wfs_tile/final.gds
 
 # corners
 export CORNERS = slow fast
@@ -41,6 +41,7 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq
 # The die adds 10 sites and two rows on each side.
 export DIE_AREA = 0 0 3420.0 1655.64
 export CORE_AREA = 4.8 7.56 3415.2 1648.08
+export MAKE_TRACKS = $(ROOT)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/wfs_macros.tcl
 export MACRO_PLACE_HALO = 40 40
@@ -53,6 +54,28 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/wfs_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/wfs_scan.tcl
 
+# clock tree
+#
+# Leaf clusters keep to the kit's fanout limit of 8. The tree reaches each
+# tile's clock pin early by the insertion delay in the tile's timing view.
+# The SRAM clock pins leave the clock net while the tree is built and join
+# the tree one buffer above the leaf of their address registers after it.
+# Timing repair runs in the hook, once the constraints are read again
+# against the built tree. Setup repair aims 0.2 ns beyond the limit, since
+# sign-off's maximum RC reads about 0.15 ns worse than the flow's nominal
+# one on the SRAM read paths. Hold into the SRAMs needs a margin of 0.1 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(ROOT)/flow/wfs_cts.tcl
+export POST_CTS_TCL = $(ROOT)/flow/wfs_post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.1
+
 # routing: signals on Metal2 to Metal5, supply pins on TopMetal2
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/wfs_route.tcl
+
+# fill cells alone: the kit's decap cells break the Metal1 spacing rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

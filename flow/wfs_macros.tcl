@@ -46,10 +46,12 @@ lassign [size_of [$block findInst u_tile0]] tile_w tile_h
 
 # Tiles: stacked north to south against the east side, with a 16.32 um strip
 # east of them for the port buffers of elem_. Their halos close the channels
-# between them to cells, and leave the spine and the east strip open.
+# between them to cells, and leave the spine and the east strip open. The
+# tile's abstract blocks Metal1 over its whole outline, so two sites on the
+# west and east keep the cells' Metal1 clear of it.
 set tile_x [expr {$core_w - 16.32 - $tile_w}]
 set channel [expr {($core_h - 4 * $tile_h) / 3}]
-set tile_halo [list 0 [expr {$channel / 2}] 0 [expr {$channel / 2}]]
+set tile_halo [list 0.96 [expr {$channel / 2}] 0.96 [expr {$channel / 2}]]
 foreach inst [macros_of {^u_tile[0-3]$}] {
   set t [string index [$inst getName] end]
   put $inst $tile_x [expr {$core_h - $tile_h - $t * ($tile_h + $channel)}] R0 $tile_halo

@@ -30,6 +30,7 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq
 # The die adds 5 sites and one row on each side for the ends of the grid.
 export DIE_AREA = 0 0 1723.68 393.12
 export CORE_AREA = 2.4 3.78 1721.28 389.34
+export MAKE_TRACKS = $(ROOT)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/scan_replace.tcl
 export PDN_TCL = $(ROOT)/flow/wfs_tile_pdn.tcl
 
@@ -40,6 +41,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/wfs_tile_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/wfs_tile_scan.tcl
 
+# clock tree
+#
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
+# at most 8 sinks. The tree's own step does no timing repair: the hook
+# reads the constraints again once the tree stands, so that port budgets
+# count from its mean arrival, and then repairs setup and hold at both corners.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(ROOT)/flow/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
 # routing: signals on Metal2 to Metal4, supply pins on Metal5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
+export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/wfs_tile_route.tcl
+
+# fill cells alone: the kit's decap cells break the Metal1 spacing rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -344,7 +344,7 @@ def check_chains(level, design, masters, failures):
         for current in reached:
             for instance, pin in readers.get(current, []):
                 item = components.get(instance)
-                if item and re.match(r"sg13g2_(buf|inv)_", item["master"]):
+                if item and re.match(r"sg13g2_(buf|inv|dlygate\w*)_", item["master"]):
                     output = next((p for p, d in masters[item["master"]]["pins"].items() if d == "OUTPUT"), None)
                     following = pin_net.get((instance, output))
                     if following and following not in reached:

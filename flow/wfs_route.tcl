@@ -1,0 +1,61 @@
+# Top level before global routing: capacity by layer, and antenna diodes at
+# the tiles' boundary
+
+# Detailed routing is slowest where Metal2 is crowded over the cell pins,
+# so global routing leaves most of it free, and some of Metal3.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.1
+set_routing_layers -signal Metal2-Metal5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The tile's abstract has no antenna areas, so the repair can't see a long
+# top-level wire into a tile input, or one from a tile output to a gate. A
+# diode goes beside each tile input pin and beside each gate that a tile
+# drives from afar. The element port buffers beside the tiles' east edges
+# get none: their wires are a few microns long, and the diodes would crowd
+# the narrow strip that holds them.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+
+proc add_diode {block diode net x y} {
+  set name "tile_antenna_[incr ::tile_antennas]"
+  set inst [odb::dbInst_create $block $diode $name]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set ::tile_antennas 0
+set near [expr {100 * $dbu}]
+
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "wfs_tile"} {
+    continue
+  }
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [lrange [$iterm getAvgXY] end-1 end] x y
+      add_diode $block $diode $net [expr {$x - 2 * $dbu}] $y
+    } elseif {[$iterm isOutputSignal]} {
+      lassign [lrange [$iterm getAvgXY] end-1 end] pin_x pin_y
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$tile getMaster]} {
+          lassign [[$load getInst] getLocation] x y
+          if {abs($x - $pin_x) + abs($y - $pin_y) > $near} {
+            add_diode $block $diode $net $x $y
+          }
+        }
+      }
+    }
+  }
+}
+utl::info FLW 20 "Antenna diodes at the tiles' boundary: $::tile_antennas"
+global_connect
+detailed_placement
+check_placement
