@@ -54,6 +54,8 @@
     "files": [
       "model/wfs_model_pkg.sv",
       "tb/wfs_tb_pkg.sv",
+      "tb/wfs_tb_if.sv",
+      "tb/wfs_bench_pkg.sv",
       "tb/wfs_tb.sv"
     ],
     "inc": [
@@ -65,7 +67,8 @@
       "+test=workload",
       "+test=quarter",
       "+test=idle",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=swap",
       "+test=stream",
       "+test=apb",

@@ -42,6 +42,8 @@
       "rtl/wfs_weight_unit.sv",
       "model/wfs_model_pkg.sv",
       "tb/wfs_tb_pkg.sv",
+      "tb/wfs_tb_if.sv",
+      "tb/wfs_bench_pkg.sv",
       "tb/wfs_tb.sv"
     ],
     "inc": [
@@ -53,7 +55,8 @@
       "+test=workload",
       "+test=quarter",
       "+test=idle",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=swap",
       "+test=stream",
       "+test=apb",
