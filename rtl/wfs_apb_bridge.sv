@@ -169,7 +169,7 @@ module wfs_apb_bridge (
 
   wfs_clock_gate u_answer_gate (
     .clk(pclk),
-    .enable(answer),
+    .enable(answer | ~presetn_sync),
     .scan_en(scan_en),
     .gated_clk(answer_clk)
   );

@@ -238,6 +238,6 @@ module wfs_coef_buffer
 
   assign client_read_data = read_words[read_select];
 
-  a_one_owner : assert property (@(posedge clk) !(client_enable && stream_enable && (client_half == stream_half)));
+  a_one_owner : assert property (@(posedge clk) disable iff (!rst_n) !(client_enable && stream_enable && (client_half == stream_half)));
 
 endmodule

@@ -47,7 +47,7 @@ module wfs_interp import wfs_pkg::*; (
 
   wfs_clock_gate u_active_gate (
     .clk(clk),
-    .enable(active),
+    .enable(active | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(active_clk)
   );
@@ -354,7 +354,7 @@ module wfs_interp import wfs_pkg::*; (
 
   wfs_clock_gate u_ld_gate (
     .clk(clk),
-    .enable(ld_enable),
+    .enable(ld_enable | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(ld_clk)
   );

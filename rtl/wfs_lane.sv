@@ -600,7 +600,7 @@ module wfs_lane import wfs_pkg::*; #(
 
   wfs_clock_gate u_gate_output (
     .clk(clk),
-    .enable(multiply_side.valid),
+    .enable(multiply_side.valid | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(output_clk)
   );

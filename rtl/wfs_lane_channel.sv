@@ -53,7 +53,7 @@ module wfs_lane_channel import wfs_pkg::*; (
   for (genvar field = 0; field < 7; field++) begin : gen_shadow_gate
     wfs_clock_gate u_gate (
       .clk(clk),
-      .enable(shadow_write[field]),
+      .enable(shadow_write[field] | ~rst_n),
       .scan_en(scan_en),
       .gated_clk(shadow_clk[field])
     );
@@ -122,7 +122,7 @@ module wfs_lane_channel import wfs_pkg::*; (
 
   wfs_clock_gate u_gate_control (
     .clk(clk),
-    .enable(control_enable),
+    .enable(control_enable | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(control_clk)
   );

@@ -203,7 +203,7 @@ module wfs_sequencer
 
   wfs_clock_gate u_lead_gate (
     .clk(clk),
-    .enable(lead_enable),
+    .enable(lead_enable | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(lead_clk)
   );
@@ -219,7 +219,7 @@ module wfs_sequencer
   // epoch parameters, taken at the swap
   wfs_clock_gate u_swap_gate (
     .clk(clk),
-    .enable(take),
+    .enable(take | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(swap_clk)
   );
@@ -239,7 +239,7 @@ module wfs_sequencer
   // event counters
   wfs_clock_gate u_strobe_gate (
     .clk(clk),
-    .enable(strobe),
+    .enable(strobe | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(strobe_clk)
   );
@@ -254,7 +254,7 @@ module wfs_sequencer
 
   wfs_clock_gate u_underrun_gate (
     .clk(clk),
-    .enable(underrun),
+    .enable(underrun | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(underrun_clk)
   );
@@ -269,7 +269,7 @@ module wfs_sequencer
 
   wfs_clock_gate u_late_gate (
     .clk(clk),
-    .enable(late),
+    .enable(late | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(late_clk)
   );
@@ -284,7 +284,7 @@ module wfs_sequencer
 
   wfs_clock_gate u_bad_gate (
     .clk(clk),
-    .enable(frame_bad),
+    .enable(frame_bad | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(bad_clk)
   );
@@ -331,7 +331,7 @@ module wfs_sequencer
 
   wfs_clock_gate u_slot_gate (
     .clk(clk),
-    .enable(slot_enable),
+    .enable(slot_enable | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(slot_clk)
   );
@@ -370,7 +370,7 @@ module wfs_sequencer
   end
 
   // the stream cannot finish a frame while one is held, and holds the tag from beat 0
-  a_single_frame : assert property (@(posedge clk) !(frame_done && frame_held));
-  a_tag_ahead : assert property (@(posedge clk) frame_done |-> $stable(frame_tag));
+  a_single_frame : assert property (@(posedge clk) disable iff (!rst_n) !(frame_done && frame_held));
+  a_tag_ahead : assert property (@(posedge clk) disable iff (!rst_n) frame_done |-> $stable(frame_tag));
 
 endmodule

@@ -44,14 +44,14 @@ module wfs_spine import wfs_pkg::*; (
 
   wfs_clock_gate u_sample_gate (
     .clk(clk),
-    .enable(sample_enable),
+    .enable(sample_enable | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(sample_clk)
   );
 
   wfs_clock_gate u_weight_gate (
     .clk(clk),
-    .enable(weight_enable),
+    .enable(weight_enable | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(weight_clk)
   );

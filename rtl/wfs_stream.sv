@@ -65,7 +65,7 @@ module wfs_stream
   // accepted beat
   wfs_clock_gate u_beat_gate (
     .clk(clk),
-    .enable(accept),
+    .enable(accept | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(beat_clk)
   );
@@ -147,6 +147,6 @@ module wfs_stream
   end
 
   // half_open falls only after frame_done, which follows the frame's last write
-  a_write_open : assert property (@(posedge clk) (st_coef_enable || st_weight_enable) |-> half_open);
+  a_write_open : assert property (@(posedge clk) disable iff (!rst_n) (st_coef_enable || st_weight_enable) |-> half_open);
 
 endmodule

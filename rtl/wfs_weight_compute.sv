@@ -145,7 +145,7 @@ module wfs_weight_compute import wfs_pkg::*; (
 
   wfs_clock_gate u_output_gate (
     .clk(clk),
-    .enable(product_valid),
+    .enable(product_valid | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(output_clk)
   );

@@ -43,7 +43,7 @@ module wfs_weight_unit import wfs_pkg::*; (
 
   wfs_clock_gate u_active_gate (
     .clk(clk),
-    .enable(active),
+    .enable(active | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(active_clk)
   );
