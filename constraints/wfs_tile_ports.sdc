@@ -14,19 +14,24 @@
 # adds only a short wire and its port buffer (under 0.3 ns), and 0.3 ns covers
 # the clock spread as above: 2.4 + 0.3 + 0.3 = 3.0 ns.
 #
+# scan_out leaves the west edge for the top's scan_out port, which has the
+# 3.3 ns of a port with no named budget. The top's wire and buffers across
+# 1.7 mm to its west edge take about 1.0 ns, and 0.3 ns covers the clock
+# spread: 3.3 + 1.0 + 0.3 = 4.6 ns.
+#
 # rst_n comes from the top's reset synchronizer over a buffer tree across the
 # top, and scan_en from the top's port: both keep the 3.3 ns of a port that
 # has no named budget. In shift every port has 40% of the 40 ns period.
 if {$tile_mode eq "func"} {
   set bus_in 1.5
   set bus_out 3.0
+  set scan_out 4.6
   set other_in 3.3
-  set other_out 3.3
 } else {
   set bus_in 16.0
   set bus_out 16.0
+  set scan_out 16.0
   set other_in 16.0
-  set other_out 16.0
 }
 
 # drivers and loads
@@ -55,5 +60,5 @@ set_output_delay {*}$outside -min 0.0 $element_outputs
 set other_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max $other_in $other_inputs
 set_input_delay {*}$outside -min 0.0 $other_inputs
-set_output_delay {*}$outside -max $other_out [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_out [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -26,7 +26,7 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq
 
 # floorplan
 #
-# The four tiles (1,723.68 x 393.12 um each) stack on the east side with
+# The four tiles (1,602.24 x 393.12 um each) stack on the east side with
 # 22.68 um (6 row) channels, which sets the core height: 434 rows, 1,640.52 um.
 # The rest of the core holds the top's own cells with every flop at scan flop
 # area and 17.5% growth, and the 14 SRAMs, at 62%:
@@ -36,11 +36,13 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq
 #   with 17.5% growth                1,095,200 um2
 #   SRAMs, 14 x 49,489 um2             692,839 um2
 #   core without the tiles at 62%    2,883,934 um2
-#   with the tiles (2,710,452 um2)   5,594,386 um2 = 3,410.40 x 1,640.52 um
 #
-# The die adds 10 sites and two rows on each side.
-export DIE_AREA = 0 0 3420.0 1655.64
-export CORE_AREA = 4.8 7.56 3415.2 1648.08
+# The routed top came to 62.0% with this allowance (run flow-3), so when the
+# tile gave up 121.44 um of width the core lost the same: 3,288.96 x
+# 1,640.52 um, with the top's own area unchanged. The die adds 10 sites and
+# two rows on each side.
+export DIE_AREA = 0 0 3298.56 1655.64
+export CORE_AREA = 4.8 7.56 3293.76 1648.08
 export MAKE_TRACKS = $(ROOT)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/wfs_macros.tcl

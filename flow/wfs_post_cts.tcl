@@ -88,6 +88,7 @@ proc clock_tap {leaf limit} {
 # tree one buffer above the leaf that clocks its address register: it then
 # launches a buffer earlier than its registers, which eases the read path
 # and hold at its inputs alike. Without room there, the nearest tap serves.
+set taps {}
 foreach item $::sram_clocks {
   lassign $item name net_name
   set sram [$block findInst $name]
@@ -122,7 +123,21 @@ foreach item $::sram_clocks {
     utl::error FLW 11 "No tap of $net_name has room for the clock pin of $name."
   }
   $pin connect $chosen
+  lappend taps $chosen
   utl::info FLW 12 "Clock pin of $name on [$chosen getName]."
+}
+
+# The tree builder sized each tap's buffer for the loads it had then. With
+# an SRAM clock pin and its wire added, a single-strength tap reached a
+# slew of 0.7 ns at the pin (its limit is 0.595 ns) and launched the read
+# 0.3 ns late, so every tap that drives an SRAM gets the strongest tree buffer.
+set strongest [[ord::get_db] findMaster sg13g2_buf_8]
+foreach tap [lsort -unique $taps] {
+  set driver [[$tap getFirstOutput] getInst]
+  if {[[$driver getMaster] getName] ne "sg13g2_buf_8"} {
+    utl::info FLW 13 "Tap buffer [$driver getName] of [$tap getName]: [[$driver getMaster] getName] to sg13g2_buf_8."
+    $driver swapMaster $strongest
+  }
 }
 
 source [file join [file dirname [info script]] post_cts.tcl]

@@ -19,17 +19,18 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq
 # The tile is one of four stacked along the top's east edge, so its height is
 # a quarter of the top's core height (about 1.61 mm for a core twice as wide
 # as tall) less three 20 um channels: 102 rows of 3.78 um, 385.56 um. Its
-# width holds the synthesized cells with every flop at scan flop area and an
-# allowance of 17.5% for the clock tree, repair and hold cells, at 68%:
+# width was first sized from synthesis, with every flop at scan flop area and
+# 17.5% growth at 68%, which left the routed tile at 62.6% (run flow-3): the
+# tree, repair and hold cells took less than the allowance. The width now
+# comes from that routed cell area:
 #
-#   synthesized                        332,285 um2, 3,531 flops
-#   flops at 63.504 um2 (+14.515)      383,538 um2
-#   with 17.5% growth                  450,657 um2
-#   core at 68%                        662,731 um2 = 1,718.88 x 385.56 um
+#   routed cells (flow-3)              414,594 um2
+#   core at 67.5%                      614,213 um2
+#   core width at 385.56 um          1,597.44 um (3,328 sites)
 #
 # The die adds 5 sites and one row on each side for the ends of the grid.
-export DIE_AREA = 0 0 1723.68 393.12
-export CORE_AREA = 2.4 3.78 1721.28 389.34
+export DIE_AREA = 0 0 1602.24 393.12
+export CORE_AREA = 2.4 3.78 1599.84 389.34
 export MAKE_TRACKS = $(ROOT)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/scan_replace.tcl
 export PDN_TCL = $(ROOT)/flow/wfs_tile_pdn.tcl

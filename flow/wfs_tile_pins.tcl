@@ -1,8 +1,10 @@
-# Element tile pins: inputs on the west edge, outputs on the east edge,
-# both on Metal3
+# Element tile pins: inputs and scan_out on the west edge, element outputs
+# on the east edge, all on Metal3
 
-set_io_pin_constraint -direction input -region left:*
-set_io_pin_constraint -direction output -region right:*
+# The scan outputs run to the top's scan ports on its west edge, 1.6 mm
+# away. Left on the east edge with the other outputs, they crossed the
+# tile and then the whole top, and missed the port budget in func mode.
+set_io_pin_constraint -pin_names [concat [all_inputs] [get_ports scan_out*]] -region left:*
 
 # The element outputs stand six tracks (2.52 um) apart in bit order, centred
 # on the east edge. Packed at the least pitch near a corner, the top's port

@@ -207,9 +207,10 @@ def check_pins(level, design, failures):
     failures.check(not unplaced, "every signal pin is placed (%d unplaced)" % len(unplaced))
     placed = {n: p for n, p in signal.items() if p["location"] is not None}
     if level == "wfs_tile":
+        # scan_out leaves west, towards the top's scan ports
         wrong = [n for n, p in placed.items()
-                 if edge_of(p, die) != ("west" if p["direction"] == "INPUT" else "east")]
-        failures.check(not wrong, "inputs on the west edge, outputs on the east edge (%d misplaced%s)"
+                 if edge_of(p, die) != ("west" if p["direction"] == "INPUT" or n.startswith("scan_out") else "east")]
+        failures.check(not wrong, "inputs and scan_out on the west edge, element outputs on the east edge (%d misplaced%s)"
                        % (len(wrong), ", such as " + wrong[0] if wrong else ""))
         return
 
