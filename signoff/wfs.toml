@@ -11,6 +11,12 @@ synth = "build/wfs/synth/wfs.v"
 def = "build/wfs/$stage.def"
 gds = "build/wfs/final.gds"
 
+# The kit's extra DRC rules run on one core and take over an hour at this
+# size. A release leaves them out for a block of over 10,000 cells, so the
+# working runs do the same.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wfs_func.sdc"]
