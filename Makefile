@@ -191,12 +191,21 @@ check-flow-bad: build/wfs_tile/routed.odb
 # share of flops behind clock gates in each placed level
 .PHONY: check-gating
 checks: check-gating
-check-gating: build/wfs_tile/placed.v build/wfs/placed.v
-	python3 scripts/check_gating.py build/wfs_tile/placed.v build/wfs/placed.v
+check-gating: $(NETLISTS)
+	python3 scripts/check_gating.py $(NETLISTS)
+
+# Sign-off of every level from this checkout: build to GDS, the sign-off
+# command on each level and the project's own checks on the final layouts
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 check: place
 	python3 scripts/check_floorplan.py wfs_tile build/wfs_tile/placed.def
 	python3 scripts/check_floorplan.py wfs build/wfs/placed.def
 
 clean:
-	rm -rf $(foreach l,$(LEVELS),build/$(l))
+	rm -rf $(foreach l,$(LEVELS),build/$(l)) build/flat
+
+# hand-off views of each level, and flat timing across the hierarchy
+include flow/handoff.mk
