@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+# Sign-off of every level: the build from RTL to GDS, the sign-off command on
+# the tile and then the top, and the project's own checks on the final layouts.
+# A step that fails while its key stands in signoff/pending is open; any other
+# failure fails the whole run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+levels="wfs_tile wfs"
+log_dir=build/signoff/logs
+mkdir -p "$log_dir"
+results=()
+failed=0
+
+# pending keys of the project's own checks: the first word of each row
+pending_keys=$(awk '!/^#/ && NF {print $1}' signoff/pending 2>/dev/null)
+
+record() {
+  local key=$1 status=$2 text=$3
+  if [ "$status" != pass ]; then
+    if grep -qx -- "$key" <<< "$pending_keys"; then
+      status=open
+    else
+      status=fail
+      failed=1
+    fi
+  fi
+  results+=("$(printf '%-22s %-5s %s' "$key" "$status" "$text")")
+}
+
+# own check $2 under key $1: make target, passes on exit 0
+own() {
+  local key=$1
+  shift
+  echo "=== $key: make $*"
+  if make "$@" > "$log_dir/$key.log" 2>&1; then
+    record "$key" pass "make $*"
+  else
+    record "$key" fail "make $* (log $log_dir/$key.log)"
+  fi
+  tail -n 5 "$log_dir/$key.log"
+}
+
+# build
+echo "=== build: make final views handoff"
+if ! make final views handoff > "$log_dir/build.log" 2>&1; then
+  tail -n 20 "$log_dir/build.log"
+  echo "SIGNOFF RUN FAIL: the build stopped (log $log_dir/build.log)"
+  exit 1
+fi
+
+# the sign-off command, tile first, since the top reads the tile's run
+for level in $levels; do
+  echo "=== signoff $level"
+  signoff run "signoff/$level.toml" -j "$jobs" > "$log_dir/signoff_$level.log" 2>&1
+  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log_dir/signoff_$level.log" | tail -n 1)
+  case "$verdict" in
+    "SIGNOFF PASS"*) results+=("$(printf '%-22s %-5s %s' "signoff $level" pass "$verdict")") ;;
+    "SIGNOFF OPEN"*) results+=("$(printf '%-22s %-5s %s' "signoff $level" open "$verdict")") ;;
+    *) results+=("$(printf '%-22s %-5s %s' "signoff $level" fail "${verdict:-no verdict}")"); failed=1 ;;
+  esac
+  echo "$verdict"
+done
+
+# the project's own checks on the final layouts
+for level in $levels; do
+  echo "=== floorplan_$level"
+  if python3 scripts/check_floorplan.py "$level" "build/$level/final.def" --stage final > "$log_dir/floorplan_$level.log" 2>&1; then
+    record "floorplan_$level" pass "utilization, keep-outs, pins, chains and layers of the final layout"
+  else
+    record "floorplan_$level" fail "$(grep '^FAIL' "$log_dir/floorplan_$level.log" | head -n 1)"
+  fi
+done
+own scan_shift check-scan NETLIST_STAGE=final
+own reset_x check-reset-x NETLIST_STAGE=final
+own gating check-gating NETLIST_STAGE=final
+own flat_timing flat-timing
+own power power
+
+# each own check on its spoiled input, which it must fail
+own checks_bad checks-bad NETLIST_STAGE=final
+own flow_bad check-flow-bad
+own flat_timing_bad flat-timing-bad
+own power_bad power-bad
+
+echo
+echo "Summary"
+printf '%s\n' "${results[@]}"
+if [ $failed -ne 0 ]; then
+  echo "SIGNOFF RUN FAIL"
+  exit 1
+fi
+echo "SIGNOFF RUN DONE (open items stand in signoff/pending)"
