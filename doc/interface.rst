@@ -174,15 +174,27 @@ buffers. ``coef_ready`` is high except in these cases.
 
 - The core is in reset, and until its reset synchronizer has released (section
   Resets).
-- The inactive half is closed. It closes at the last beat of a good frame
-  (``coef_ready`` is low from the next cycle on, and no beat is accepted until
-  the frame is decided). It reopens when that frame is discarded, or when the
-  strobe takes it and the interval pass stopped by that strobe has released
-  the old half. While the epoch load of a frame runs, it stays closed.
 - The cycle after each accepted weight beat, because the weight buffer writes
   32 bits a cycle.
+- The three cycles after beat 96 · LANES − 1 is accepted, whether or not it
+  carries ``coef_last``. The beat is written in the first two and the frame is
+  reported in the second, and the third lets the sequencer's answer reach
+  ``coef_ready``, so no beat is accepted before the half can close.
+- The inactive half is closed. A good frame that is held (section Taking a
+  frame) closes it, so ``coef_ready`` stays low after those three cycles until
+  the frame is decided. The half reopens when the frame is discarded, or when
+  the strobe takes it and the interval pass stopped by that strobe has
+  released the old half. While the epoch load of a frame runs, it stays
+  closed.
 
-At full rate a frame takes 96 · LANES + 32 · LANES cycles (512 at 4 lanes).
+For example, if the last beat is accepted at ``clk`` edge A, ``coef_ready`` is
+low in the cycles after edges A, A+1 and A+2. For a frame that is dropped as
+bad or discarded as late on arrival it is high again from edge A+3, and the
+next frame's beat 0 can be accepted at edge A+4. For a held frame it stays low.
+
+At full rate the beats of a frame take 96 · LANES + 32 · LANES cycles (512 at 4
+lanes), and the three cycles after the last beat add two more before the next
+frame can start.
 
 Synchronization and bad frames
 ------------------------------
@@ -190,8 +202,9 @@ Synchronization and bad frames
 The stream counts beats from the beat after a ``coef_last``. After a core reset
 it is not synchronized. It accepts and drops every beat up to and including
 the next one with ``coef_last``, and is synchronized from the beat after it.
-While it is not synchronized, ``coef_ready`` is high and no beat counts as a
-weight beat. ``STATUS.STREAM_SYNCED`` shows the state.
+While it is not synchronized, no beat counts as a weight beat or as the last
+beat of a frame, so ``coef_ready`` stays high as long as the half is open.
+``STATUS.STREAM_SYNCED`` shows the state.
 
 A good frame has ``coef_last`` on beat 96 · LANES − 1 and on no other beat. Two
 kinds of bad frame are dropped and counted in ``BAD_FRAMES``.
@@ -336,17 +349,20 @@ ahead.
 Taking a frame
 --------------
 
-When the last beat of a good frame is accepted, the frame is compared with the
-count. If its strobe has already been counted (tag − ``STROBES`` is 0 or less),
-the frame is late. It is discarded, ``LATE_FRAMES`` increments and the half
-reopens. Otherwise the frame is held (``STATUS.FRAME_HELD``), and the
-interpolator and the weight unit load the epoch shadows from it in the cycles
-that their interval passes leave free (``STATUS.FRAME_LOADED`` when both are
-done). A frame whose last beat is accepted at least 0.2 ms before its strobe
-is always loaded in time.
+Let A be the ``clk`` edge that accepts the last beat of a good frame. The
+frame is compared with the count at edge A+2, and that count includes every
+strobe sampled up to and including edge A+1. If the frame's strobe is among
+them (tag − ``STROBES`` is 0 or less), the frame is late on arrival. It is
+discarded at edge A+2 without being held, ``LATE_FRAMES`` increments and the
+half stays open, so ``coef_ready`` is high again from edge A+3. Otherwise the
+frame is held from edge A+2 (``STATUS.FRAME_HELD``), and the interpolator and
+the weight unit load the epoch shadows from it in the cycles that their
+interval passes leave free (``STATUS.FRAME_LOADED`` when both are done). A
+frame whose last beat is accepted at least 0.2 ms before its strobe is always
+loaded in time.
 
-At each strobe the count increments, and the new count N is compared with the
-held frame.
+A strobe sampled at edge S is counted and decided at edge S+1. The count
+increments, and the new count N is compared with the held frame.
 
 - If a frame is held, loaded and tagged N, the strobe is accepted and starts
   the new epoch.
@@ -355,9 +371,18 @@ held frame.
   then discarded and ``LATE_FRAMES`` increments. A held frame tagged later
   stays held.
 
-A frame is discarded as soon as its strobe has been counted, whether it was
-still arriving, waiting for its load, or completed in the same cycle as the
-strobe. A late frame therefore never delays the frames after it. For example,
+A frame is discarded once its strobe has been counted, whether it was still
+arriving, waiting for its load, or completed in the same cycle as the strobe.
+A frame whose last beat is accepted at the edge that samples its strobe, at
+the edge before, or at any later edge, is late on arrival. The strobe is an
+underrun (``STROBES`` and ``UNDERRUNS`` increment at edge S+1), the running
+epoch goes on, ``STATUS.FRAME_HELD`` never rises, and the frame is discarded
+at edge A+2 as above. A frame whose last beat is accepted two or more edges
+before the edge that samples its strobe is held and starts its load. Unless
+that load is done, the strobe discards it at edge S+1, and the half reopens
+only when the load in progress has ended.
+
+A late frame therefore never delays the frames after it. For example,
 when a DMA stall makes frame 6 complete 200 cycles after strobe 6, strobe 6 is
 an underrun, frame 6 is discarded when it completes, and frame 7, on time, is
 taken at strobe 7. After a core reset the host tags the next frame
@@ -469,11 +494,15 @@ arithmetic, and samples of interval k use model(k).
 
    p    = phase[31:22]
    g    = gain[15:5]                                  11 bits, unsigned
-   WI   = sat12((g * C(p) + 256) >>> 9)
-   WQ   = sat12((g * S(p) + 256) >>> 9)
+   WI   = (g * C(p) + 256) >>> 9                      12 bits
+   WQ   = (g * S(p) + 256) >>> 9
    frac = delay[15:8]                                 8 bits, unsigned
 
-The fraction delays the channel by frac / 256 of a sample.
+The weight needs no saturation. Because g is at most 2047 and the table at
+most 511 in magnitude, g · C(p) is at most 1,046,017 in magnitude, and
+(1,046,017 + 256) >>> 9 = 2043 while (−1,046,017 + 256) >>> 9 = −2043. WI and
+WQ therefore lie in [−2043, 2043] for every model and always fit 12 bits. The
+fraction delays the channel by frac / 256 of a sample.
 
 Element sample
 --------------
@@ -624,7 +653,10 @@ fixed as below, or the order is stated to be free.
      - An underrun, unless a loaded frame for it is held. The arriving frame is
        decided by its tag when its last beat is accepted.
    * - Strobe in the same cycle as the last beat of the frame tagged for it
-     - The frame is discarded as late and the strobe is an underrun.
+     - The frame is late on arrival and is discarded without being held. The
+       strobe is an underrun, the running epoch goes on and the half stays
+       open (section Taking a frame). The same holds when the last beat comes
+       one edge before the strobe is sampled, or later.
    * - Accepted strobe and an interval pass in flight
      - The pass stops at once and writes nothing more. The next pass starts
        on the new active half after sample 0 of the new epoch.
@@ -643,8 +675,8 @@ Resets
 ======
 
 Each reset asserts asynchronously and is released through a two-flop
-synchronizer in its own domain. The table below is the only place that gives
-their lengths and effects.
+synchronizer in its own domain. The table below and the two sections after it
+are the only place that gives their lengths and effects.
 
 .. list-table::
    :header-rows: 1
@@ -662,29 +694,30 @@ their lengths and effects.
        ``STROBES``, ``ACTIVE_EPOCH`` and the counters are 0, ``ACTIVE_HALF``
        is 0, ``EPOCH_CFG`` returns to ``INTERVAL`` 512 and ``OUT_SHIFT`` 0,
        and the stream is not synchronized. Keeps the SRAM contents, except a
-       word whose write was in flight, and the APB side of the bridge.
+       word whose write was in flight. The APB side of the bridge keeps its
+       state but withdraws the request of a transfer in flight.
      - ``elem_valid``, ``elem_first`` and ``coef_ready`` are low and strobes
-       are not counted. Every APB access, also one in flight when the reset
-       asserts, ends with ``pslverr`` 1 and ``prdata`` 0. A code write in
-       flight may or may not have been written.
+       are not counted. APB accesses end after one wait state with
+       ``pslverr`` 1 and ``prdata`` 0 (section APB accesses and the core
+       reset).
      - The core leaves reset at the second or third ``clk`` edge after
-       ``rst_n`` rises. From then on strobes are counted and the stream
-       accepts beats, first dropping up to the next ``coef_last``. An APB
-       access that begins in the first 3 ``pclk`` cycles after ``rst_n``
-       rises ends either with ``pslverr`` and no effect or normally. Later
-       ones end normally.
+       ``rst_n`` rises. From the next edge on, ``coef_ready`` is high and
+       ``epoch_strobe`` is sampled, and the stream first drops beats up to
+       the next ``coef_last``. An APB access whose setup phase ends at the
+       fifth ``pclk`` edge after ``rst_n`` rises, or later, ends normally.
    * - ``presetn`` alone
-     - 8 ``pclk`` cycles, with ``clk`` running, so that a handshake in flight
-       can finish in the core.
-     - Clears the APB side of the bridge. Keeps the whole core, whose
-       registers, epochs, stream and outputs run on.
-     - ``pready`` is low and no transfer is taken. A transfer in flight when
-       the reset asserts gets no answer. The core carries it out in full, with
-       the master's address and data, or not at all.
-     - The bridge takes no transfer until the handshake of an abandoned
-       transfer has returned to idle, which the minimum length covers. An
-       access whose setup phase is in the first ``pclk`` cycle after
-       ``presetn`` rises is carried out normally, after extra wait states.
+     - 8 ``pclk`` cycles, with ``clk`` running, so that the core finishes a
+       transfer in flight while ``presetn`` is low.
+     - Clears the APB side of the bridge, except its request to the core.
+       Keeps the whole core, whose registers, epochs, stream and outputs run
+       on.
+     - ``pready``, ``pslverr`` and ``prdata`` are 0 and no transfer is taken.
+       A transfer cut by the reset gets no answer, but the core still carries
+       it out once if the bridge had taken it (section Transfers cut by
+       ``presetn``).
+     - An access may start in any ``pclk`` cycle after ``presetn`` rises. It
+       waits with ``pready`` low until the bridge has settled and any cut
+       handshake has ended, and is then carried out normally.
    * - both
      - Both of the above.
      - Both of the above.
@@ -697,6 +730,64 @@ access that begins during a core reset has no effect. Once its reset has
 acted, no control output (``elem_valid``, ``elem_first``, ``coef_ready``,
 ``pready``, ``pslverr``) is unknown, whatever the state of the datapath
 registers that have no reset.
+
+APB accesses and the core reset
+-------------------------------
+
+The bridge learns of the core reset through a two-flop synchronizer of its own
+on ``pclk``, fed from ``rst_n``, so it answers even with ``clk`` stopped. An
+access that it answers because of the core reset ends with ``pslverr`` 1 and
+``prdata`` 0. Its ``pready`` is low in the first access cycle and high in the
+second at the earliest, so it has one wait state.
+
+- When ``rst_n`` falls, the bridge sees it at the second ``pclk`` edge after
+  the fall, or at the third if the fall is close to an edge. Every access in
+  progress then, or started since the fall, ends with ``pslverr``, and its
+  ``pready`` rises at the next edge or after its one wait state, whichever is
+  later. For an access already in its access phase, ``pready`` therefore rises
+  at the third (or fourth) ``pclk`` edge after ``rst_n`` falls. The core may
+  already have carried out such an access, so a code write that ends this way
+  may or may not have been written. An access whose normal answer has already
+  reached the ``pclk`` side by then ends normally.
+- While the bridge sees the core in reset, every access ends after one wait
+  state with ``pslverr`` and has no effect.
+- When ``rst_n`` rises, the bridge sees the core leave reset at the fourth
+  ``pclk`` edge after the rise, or at the fifth if the rise is close to an
+  edge. An access whose setup phase ends at one of the first three ``pclk``
+  edges after the rise ends with ``pslverr`` and has no effect. One whose setup
+  phase ends at the fourth edge ends either that way or normally, and every
+  later one ends normally.
+
+For example, if ``rst_n`` falls in the middle of a ``pclk`` cycle while a read
+of ``ID`` is in its access phase, ``pready`` is high after the third ``pclk``
+edge and the read ends at the fourth with ``pslverr`` 1 and ``prdata`` 0.
+
+Transfers cut by ``presetn``
+----------------------------
+
+``presetn`` clears the APB side of the bridge but not its request to the core,
+so a handshake in flight always runs to its end. The bridge takes a transfer at
+the ``pclk`` edge that ends its setup phase, or later if the previous handshake
+has not yet returned to idle.
+
+- If ``presetn`` falls after the bridge has taken the transfer, the core
+  carries it out exactly once, with the master's direction, address and write
+  data, possibly after ``presetn`` has fallen. A write takes effect as usual
+  and the read data is dropped.
+- If ``presetn`` falls before that, the core never sees the transfer.
+
+On the APB side ``pready``, ``pslverr`` and ``prdata`` go to 0 as ``presetn``
+falls, and the cut transfer gets no answer.
+
+After ``presetn`` rises, the bridge settles for four ``pclk`` edges. If it left
+a request in flight, it then waits for that handshake's acknowledge, withdraws
+the request and waits for the acknowledge to fall. Only then does it take a new
+transfer, so an access is safe from the first ``pclk`` cycle after the rise and
+needs no delay by the master. With ``presetn`` of the minimum length and
+``clk`` at 150 MHz, the bridge can take a transfer from the fifth (or sixth)
+``pclk`` edge after the rise, or up to four edges later when a transfer was
+cut. The first access after the rise ends within 24 ``pclk`` cycles of its
+access phase, and later ones within the usual 16 (section Transfers).
 
 
 Element tile
