@@ -194,6 +194,28 @@ checks: check-gating
 check-gating: $(NETLISTS)
 	python3 scripts/check_gating.py $(NETLISTS)
 
+# The RTL elaborated and linted at 2, 4 and 5 lanes, each from a copy of the
+# package, with the kit's cell and SRAM models for the wrapped cells
+LINT_MODELS := $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v $(SRAM_DIR)/verilog/$(SRAM).v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+lint_rtl = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module wfs $(1) $(LINT_MODELS)
+.PHONY: lanes lanes-bad
+lanes:
+	@for lanes in 2 4 5; do \
+	  mkdir -p build/lanes/$$lanes && sed 's/LANES = [0-9]*/LANES = '$$lanes'/' rtl/wfs_pkg.sv > build/lanes/$$lanes/wfs_pkg.sv && \
+	  grep -q "LANES = $$lanes;" build/lanes/$$lanes/wfs_pkg.sv && \
+	  $(call lint_rtl,build/lanes/$$lanes/wfs_pkg.sv $(filter-out rtl/wfs_pkg.sv,$(RTL))) > build/lanes/$$lanes/lint.log 2>&1 && \
+	  echo "LANES = $$lanes: elaborates" || { cat build/lanes/$$lanes/lint.log; echo "LANES = $$lanes: FAIL"; exit 1; }; \
+	done
+
+# the same lint on a copy of the RTL without its synchronizer, which it must fail
+lanes-bad:
+	rm -rf build/lanes/bad && mkdir -p build/lanes/bad && cp rtl/*.sv build/lanes/bad/
+	rm build/lanes/bad/wfs_sync.sv
+	if $(call lint_rtl,build/lanes/bad/wfs_pkg.sv $$(ls build/lanes/bad/*.sv | grep -v wfs_pkg)) > build/lanes/bad/lint.log 2>&1; then exit 1; fi
+	grep -q "Cannot find .*wfs_sync" build/lanes/bad/lint.log
+	@echo "the lint failed on its spoiled input"
+
 # Sign-off of every level from this checkout: build to GDS, the sign-off
 # command on each level and the project's own checks on the final layouts
 .PHONY: signoff

@@ -72,6 +72,7 @@ for level in $levels; do
     record "floorplan_$level" fail "$(grep '^FAIL' "$log_dir/floorplan_$level.log" | head -n 1)"
   fi
 done
+own lanes lanes
 own scan_shift check-scan NETLIST_STAGE=final
 own reset_x check-reset-x NETLIST_STAGE=final
 own gating check-gating NETLIST_STAGE=final
@@ -83,6 +84,7 @@ own checks_bad checks-bad NETLIST_STAGE=final
 own flow_bad check-flow-bad
 own flat_timing_bad flat-timing-bad
 own power_bad power-bad
+own lanes_bad lanes-bad
 
 echo
 echo "Summary"
