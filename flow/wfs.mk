@@ -20,8 +20,9 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/wfs_tile_typ.lib
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(ROOT)/build/wfs_tile/final.gds
 
-# corners
+# corners, with parasitics scaled per corner as sign-off reads them
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(ROOT)/flow/set_rc.tcl
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 
 # floorplan

@@ -10,8 +10,9 @@ export SYNTH_NETLIST_FILES = $(ROOT)/build/wfs_tile/synth/wfs_tile.v
 export SDC_FILE = $(ROOT)/constraints/wfs_tile_func.sdc
 export FLOW_SCAN_FREE = 1
 
-# corners
+# corners, with parasitics scaled per corner as sign-off reads them
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(ROOT)/flow/set_rc.tcl
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 
 # floorplan
