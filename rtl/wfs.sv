@@ -433,9 +433,28 @@ module wfs import wfs_pkg::*; (
     );
   end
 
+  // Tile resets
+  //
+  // Each tile takes the core reset a cycle later from a register of its own,
+  // which is placed beside it. Driven across the top straight from the
+  // synchronizer, the reset missed the tile's input budget. It still asserts
+  // at once, from the port.
+  logic [3:0] tile_reset_q;
+  logic [3:0] tile_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_reset_q <= '0;
+    end else begin
+      tile_reset_q <= {4{core_rst_n}};
+    end
+  end
+
+  assign tile_rst_n = test_mode ? {4{rst_n}} : tile_reset_q;
+
   wfs_tile u_tile0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[6:5]),
     .scan_out(scan_out[6:5]),
@@ -458,7 +477,7 @@ module wfs import wfs_pkg::*; (
 
   wfs_tile u_tile1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[8:7]),
     .scan_out(scan_out[8:7]),
@@ -481,7 +500,7 @@ module wfs import wfs_pkg::*; (
 
   wfs_tile u_tile2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[10:9]),
     .scan_out(scan_out[10:9]),
@@ -504,7 +523,7 @@ module wfs import wfs_pkg::*; (
 
   wfs_tile u_tile3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[12:11]),
     .scan_out(scan_out[12:11]),
