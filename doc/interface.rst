@@ -116,7 +116,8 @@ rises exactly every 4 cycles, and the four elements always change together.
 value until the next one. ``elem_first`` is high together with ``elem_valid``
 for sample 0 of every epoch and low otherwise. Before the first accepted strobe
 after a core reset, ``elem_valid`` and ``elem_first`` stay low and
-``elem_data`` is undefined.
+``elem_data`` is 0. It reads 0 from the second ``clk`` edge after ``rst_n``
+falls, while ``clk`` runs, until the first sample of that epoch.
 
 The latency is counted from the ``clk`` edge S that samples ``epoch_strobe``
 high. If that strobe starts an epoch, ``elem_valid`` and ``elem_first`` are
