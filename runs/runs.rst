@@ -53,6 +53,51 @@ outlines taken out of the top's core.
      - 0
      - 0
      - 62.0%
+   * - flow-4
+     - wfs
+     - GDS
+     - -0.354
+     - n/a
+     - +0.065
+     - 0
+     - 0
+     - 62.0%
+   * - flow-5
+     - wfs_tile
+     - GDS
+     - +0.768 (sign-off +0.770)
+     - 0
+     - +0.061 (sign-off +0.069)
+     - 0
+     - 0
+     - 67.4%
+   * - flow-5
+     - wfs
+     - GDS
+     - +0.256 (sign-off -0.097)
+     - 0 (sign-off -0.097)
+     - +0.071 (sign-off +0.049)
+     - 0
+     - 0
+     - 62.1%
+   * - flow-6
+     - wfs_tile
+     - GDS
+     - +0.791
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 67.4%
+   * - flow-6
+     - wfs
+     - GDS
+     - +0.262 (sign-off +0.257)
+     - 0
+     - +0.017 (sign-off +0.030)
+     - 0
+     - 0
+     - 62.1%
 
 Run place-1 (commit acc85dd) was the first placement of both levels. The outlines were sized
 from the first synthesis (tile 19,899 cells and 3,532 flops, top 33,698 cells and 11,281 flops)
@@ -72,3 +117,47 @@ The whole sign-off runs of flow-3 failed mainly because the bench did not build 
 commit (its file list in the design description was stale). That was fixed afterwards. The
 routed tile is at 62.6% against the 68% target, because the growth allowance was larger than
 the tree and repair took. This is listed in signoff/pending and is not yet fixed.
+
+Run flow-4 (working tree after commit 3b1ca11 less its last two fixes) shrank the tile. The
+routed cell area of flow-3 at 67.5% gave a core 1,597.44 um wide, and the top's core lost the
+same 121.44 um. The tile then routed at 67.4%. At the top two paths appeared. The taps that
+drive SRAM clock pins kept the single-strength buffers that the tree builder had chosen before
+the pins joined, so the coefficient SRAMs saw a 0.70 ns clock slew (their limit is 0.595 ns)
+and launched their reads 0.3 ns late (routed +0.071 ns, down from +0.249). With those taps
+made ``sg13g2_buf_8`` the top failed at -0.354 ns on ``u_tile2/scan_out[1]`` to
+``scan_out[10]``: the tile's scan outputs left its east edge, so in func mode the path crossed
+the tile and then the whole top to the west-edge port.
+
+.. code-block:: text
+
+   u_tile2/clk (wfs_tile)                      0.690
+   u_tile2/scan_out[1] (wfs_tile)    0.775  2.515  3.205
+   ...five repair buffers...                        5.375
+   output external delay             -3.300        5.021
+   slack (VIOLATED)                                -0.354
+
+Run flow-5 (commits bc39093 and 7338084) put the tile's ``scan_out`` pins on its west edge with
+a 4.6 ns budget derived from the top, and added the clock gate fix below. Both levels routed
+clean and met timing in the flow.
+
+The first whole sign-off of the tile on flow-3's layout (its run 3, before the gate fix)
+failed gate simulation. Every bench run failed from one of the three random starts, for
+example ``ACTIVE_EPOCH reads 60737, expected 0``. Registers with an asynchronous reset behind a
+clock gate see the reset only on its falling edge, and when the synchronized reset starts low
+there is no edge, so they kept their power-up values. The same failure showed on the RTL from
+that start. The 19 gates in front of such registers now also open while their reset is
+asserted, and all ten runs pass from six random starts.
+
+Whole sign-off runs on flow-5: the tile (run 5, 4 min 48 s) passed every check and is open
+only for its record row; the top (run 2, 11 min) passed every check but one setup path of the
+register read, ``u_bridge.copy_address[4]`` to ``u_bridge.result_read_data[13]``, at -0.097 ns.
+The flow had reported +0.256 ns there, because it repaired and reported with the nominal
+extraction while sign-off takes the capacitance times 1.12 at the slow corner and 0.88 at the
+fast one. Excerpts are in wfs_tile_signoff_run5.txt and wfs_signoff_run2.txt.
+
+Run flow-6 (commits 4c8a46d and 0414103) scales the flow's parasitics per corner as sign-off
+does. Repair then met the read path but left the core reset's path to the tiles at -0.244 ns:
+the reset crossed the top from its synchronizer near the west edge, through the scan bypass
+mux and a chain of twenty repair buffers, into the tiles' 3.3 ns input budget. Each tile now
+takes its reset from a register of its own, placed beside it and released a cycle after the
+core. Sign-off's timing on flow-6 gives setup +0.257 ns and hold +0.030 ns at the top.
