@@ -7,6 +7,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
+# SIGNOFF_RECORD=1 writes the figures of a passing run into runs/signoff.csv
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
 levels="wfs_tile wfs"
 log_dir=build/signoff/logs
 mkdir -p "$log_dir"
@@ -53,7 +56,7 @@ fi
 # the sign-off command, tile first, since the top reads the tile's run
 for level in $levels; do
   echo "=== signoff $level"
-  signoff run "signoff/$level.toml" -j "$jobs" > "$log_dir/signoff_$level.log" 2>&1
+  signoff run "signoff/$level.toml" -j "$jobs" "${record[@]}" > "$log_dir/signoff_$level.log" 2>&1
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log_dir/signoff_$level.log" | tail -n 1)
   case "$verdict" in
     "SIGNOFF PASS"*) results+=("$(printf '%-22s %-5s %s' "signoff $level" pass "$verdict")") ;;
