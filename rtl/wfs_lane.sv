@@ -66,7 +66,26 @@ module wfs_lane import wfs_pkg::*; #(
     end
   end
 
+  // The decode register is clocked while a load is broadcast and once more to clear it.
+  logic load_pending;
+  logic load_decode_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pending <= 1'b0;
+    end else begin
+      load_pending <= load_hit;
+    end
+  end
+
+  wfs_clock_gate u_gate_load_decode (
+    .clk(clk),
+    .enable(ld_valid | load_pending | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(load_decode_clk)
+  );
+
+  always_ff @(posedge load_decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_write <= '0;
     end else begin
@@ -118,9 +137,20 @@ module wfs_lane import wfs_pkg::*; #(
   logic [3:0][31:0]  interval_code_rate;
   logic [3:0][31:0]  interval_carrier_rate;
 
+  // channel clock, open only in cycles in which some channel of the lane loads, commits or steps
+  logic channel_busy;
+  logic channel_clk;
+
+  wfs_clock_gate u_gate_channel (
+    .clk(clk),
+    .enable(channel_busy | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(channel_clk)
+  );
+
   for (genvar slot = 0; slot < 4; slot++) begin : gen_channel
     wfs_lane_channel u_channel (
-      .clk(clk),
+      .clk(channel_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .shadow_write(load_write[slot]),
@@ -180,6 +210,15 @@ module wfs_lane import wfs_pkg::*; #(
     assign control_enable_next[slot] = slot_hit[slot] && seq_epoch_first;
   end
 
+  // The committed state is read through a slot select that moves only when a channel steps,
+  // so an idle lane holds the NCO adders and the next-state buses still.
+  logic       step_any;
+  logic [1:0] state_slot;
+  logic       state_epoch;
+  logic       state_interval;
+
+  assign step_any = |step_enable_next;
+
   // the even bank serves slots 0 and 1, the odd bank slots 2 and 3; jammers read no code
   assign read_enable_next[0] = (step_enable_next[0] && !lfsr_select_presented[0]) || (step_enable_next[1] && !lfsr_select_presented[1]);
   assign read_enable_next[1] = (step_enable_next[2] && !lfsr_select_presented[2]) || (step_enable_next[3] && !lfsr_select_presented[3]);
@@ -191,6 +230,10 @@ module wfs_lane import wfs_pkg::*; #(
       rate_enable <= '0;
       control_enable <= '0;
       read_enable <= '0;
+      channel_busy <= 1'b0;
+      state_slot <= '0;
+      state_epoch <= 1'b0;
+      state_interval <= 1'b0;
     end else begin
       commit_side.valid <= seq_valid;
       commit_side.slot <= seq_slot;
@@ -201,6 +244,12 @@ module wfs_lane import wfs_pkg::*; #(
       rate_enable <= rate_enable_next;
       control_enable <= control_enable_next;
       read_enable <= read_enable_next;
+      channel_busy <= load_hit || step_any || (|control_enable_next);
+      if (step_any) begin
+        state_slot <= seq_slot;
+        state_epoch <= seq_epoch_first;
+        state_interval <= seq_interval_first;
+      end
     end
   end
 
@@ -217,8 +266,8 @@ module wfs_lane import wfs_pkg::*; #(
   logic [31:0] code_rate_now;
   logic [31:0] carrier_rate_now;
 
-  assign slot_now = commit_side.slot;
-  assign epoch_now = commit_side.epoch_first;
+  assign slot_now = state_slot;
+  assign epoch_now = state_epoch;
   assign lfsr_select_now = epoch_now ? epoch_lfsr_select[slot_now] : lfsr_select[slot_now];
   assign amplitude_now = epoch_now ? epoch_amplitude[slot_now] : amplitude[slot_now];
   assign code_last_now = epoch_now ? epoch_code_last[slot_now] : code_last[slot_now];
@@ -231,7 +280,7 @@ module wfs_lane import wfs_pkg::*; #(
     if (epoch_now) begin
       code_rate_now = epoch_code_rate[slot_now];
       carrier_rate_now = epoch_carrier_rate[slot_now];
-    end else if (commit_side.interval_first) begin
+    end else if (state_interval) begin
       code_rate_now = interval_code_rate[slot_now];
       carrier_rate_now = interval_carrier_rate[slot_now];
     end else begin
@@ -340,7 +389,16 @@ module wfs_lane import wfs_pkg::*; #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic address_clk;
+
+    wfs_clock_gate u_gate_address (
+      .clk(clk),
+      .enable(read_enable[bank] | cm_request),
+      .scan_en(scan_en),
+      .gated_clk(address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       bank_address[bank] <= read_enable[bank] ? {slot_now[0], code_index_now[11:5]} : cm_address;
     end
 
@@ -598,9 +656,10 @@ module wfs_lane import wfs_pkg::*; #(
     end
   end
 
+  // The sample register clears once after the last active sample and then holds zero.
   wfs_clock_gate u_gate_output (
     .clk(clk),
-    .enable(multiply_side.valid | ~rst_n),
+    .enable(multiply_side.active | output_side.active | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(output_clk)
   );

@@ -73,10 +73,23 @@ module wfs_spine import wfs_pkg::*; (
     end
   end
 
-  // sample data
-  always_ff @(posedge sample_clk) begin
-    smp_i <= in_i;
-    smp_q <= in_q;
+  // sample data, per lane
+  // The tile reads a lane's sample only when it is active, so each lane's copy is clocked
+  // by its own active bit.
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    logic data_clk;
+
+    wfs_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(in_active[lane]),
+      .scan_en(scan_en),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      smp_i[lane*SAMPLE_W +: SAMPLE_W] <= in_i[lane*SAMPLE_W +: SAMPLE_W];
+      smp_q[lane*SAMPLE_W +: SAMPLE_W] <= in_q[lane*SAMPLE_W +: SAMPLE_W];
+    end
   end
 
   // weight bus

@@ -67,6 +67,7 @@ module wfs_tile import wfs_pkg::*; (
   logic [STAGES-1:0] frame_start;
   logic [STAGES-1:0] frame_last;
   logic [STAGES-1:0] frame_first;
+  logic [STAGES-1:0] frame_live;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,11 +75,13 @@ module wfs_tile import wfs_pkg::*; (
       frame_start <= '0;
       frame_last <= '0;
       frame_first <= '0;
+      frame_live <= '0;
     end else begin
       frame_valid <= {frame_valid[STAGES-2:0], smp_valid};
       frame_start <= {frame_start[STAGES-2:0], smp_valid & (smp_slot == 2'd0)};
       frame_last <= {frame_last[STAGES-2:0], smp_valid & (smp_slot == 2'd3)};
       frame_first <= {frame_first[STAGES-2:0], smp_valid & (smp_slot == 2'd0) & smp_epoch_first};
+      frame_live <= {frame_live[STAGES-2:0], smp_valid & (|smp_active)};
     end
   end
 
@@ -118,6 +121,7 @@ module wfs_tile import wfs_pkg::*; (
     .frame_start(frame_start[STAGES-1]),
     .frame_last(frame_last[STAGES-1]),
     .frame_first(frame_first[STAGES-1]),
+    .frame_live(frame_live[STAGES-1]),
     .shift_control(shift_control),
     .product_i(product_i),
     .product_q(product_q),

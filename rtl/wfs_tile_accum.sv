@@ -3,6 +3,7 @@
 // The lane products of one slot are added in the lane-sum register, and the four slots of a
 // frame are accumulated into a 27-bit sum. Slot 0 starts the sum from the rounding half of the
 // frame's output shift rather than from zero, so the output stage only shifts and saturates.
+// The sums are clocked only for slots with an active lane, and an idle slot adds nothing.
 // The frame's shift is taken from the shift input on a frame that starts an epoch and is
 // kept for the frames after it.
 module wfs_tile_accum import wfs_pkg::*; (
@@ -13,6 +14,7 @@ module wfs_tile_accum import wfs_pkg::*; (
   input  logic                                   frame_start,
   input  logic                                   frame_last,
   input  logic                                   frame_first,
+  input  logic                                   frame_live,
   input  logic [3:0]                             shift_control,
   input  logic [LANES-1:0][SAMPLE_W+WEIGHT_W:0]  product_i,
   input  logic [LANES-1:0][SAMPLE_W+WEIGHT_W:0]  product_q,
@@ -51,7 +53,7 @@ module wfs_tile_accum import wfs_pkg::*; (
 
   wfs_clock_gate u_sum_gate (
     .clk(clk),
-    .enable(frame_valid),
+    .enable(frame_live),
     .scan_en(scan_en),
     .gated_clk(sum_clk)
   );
@@ -89,22 +91,25 @@ module wfs_tile_accum import wfs_pkg::*; (
   end
 
   // lane-sum flags
-  logic sum_valid;
   logic sum_start;
   logic sum_last;
   logic sum_first;
+  logic sum_live;
+  logic accumulate_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid <= 1'b0;
       sum_start <= 1'b0;
       sum_last <= 1'b0;
       sum_first <= 1'b0;
+      sum_live <= 1'b0;
+      accumulate_enable <= 1'b0;
     end else begin
-      sum_valid <= frame_valid;
       sum_start <= frame_start;
       sum_last <= frame_last;
       sum_first <= frame_first;
+      sum_live <= frame_live;
+      accumulate_enable <= frame_valid & (frame_live | frame_start);
     end
   end
 
@@ -112,22 +117,26 @@ module wfs_tile_accum import wfs_pkg::*; (
   logic                    accumulate_clk;
   logic [ACC_W-1:0]        addend_i;
   logic [ACC_W-1:0]        addend_q;
+  logic [ACC_W-1:0]        term_i;
+  logic [ACC_W-1:0]        term_q;
   logic signed [ACC_W-1:0] accumulator_i;
   logic signed [ACC_W-1:0] accumulator_q;
 
   assign addend_i = sum_start ? ACC_W'(frame_round) : accumulator_i;
   assign addend_q = sum_start ? ACC_W'(frame_round) : accumulator_q;
+  assign term_i = sum_live ? {{(ACC_W-SUM_W){sum_i[SUM_W-1]}}, sum_i} : '0;
+  assign term_q = sum_live ? {{(ACC_W-SUM_W){sum_q[SUM_W-1]}}, sum_q} : '0;
 
   wfs_clock_gate u_accumulate_gate (
     .clk(clk),
-    .enable(sum_valid),
+    .enable(accumulate_enable),
     .scan_en(scan_en),
     .gated_clk(accumulate_clk)
   );
 
   always_ff @(posedge accumulate_clk) begin
-    accumulator_i <= addend_i + {{(ACC_W-SUM_W){sum_i[SUM_W-1]}}, sum_i};
-    accumulator_q <= addend_q + {{(ACC_W-SUM_W){sum_q[SUM_W-1]}}, sum_q};
+    accumulator_i <= addend_i + term_i;
+    accumulator_q <= addend_q + term_q;
   end
 
   // frame shift at the output, taken with slot 0

@@ -34,6 +34,11 @@ module wfs_tile_lane import wfs_pkg::*; #(
 
   // input register, control
   logic             live0;
+  logic             live1;
+  logic             live2;
+  logic             live3;
+  logic             live4;
+  logic             live5;
   logic [1:0]       slot0;
   logic             epoch_first0;
   logic             interval_first0;
@@ -41,8 +46,23 @@ module wfs_tile_lane import wfs_pkg::*; #(
   logic [SLOTS-1:0] load0;
   logic [SLOTS-1:0] write_interval;
   logic [SLOTS-1:0] write_epoch;
+  logic             lane_busy;
+  logic             control_request;
+  logic             control_pending;
+  logic             control_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The input control registers are clocked in a cycle that may set them and once more to
+  // clear them. Between such cycles nothing reads the sample flags and the slot.
+  assign control_request = wgt_write | (smp_valid & (smp_epoch_first | smp_interval_first | smp_active));
+
+  wfs_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(control_request | control_pending | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       live0 <= 1'b0;
       slot0 <= '0;
@@ -54,7 +74,11 @@ module wfs_tile_lane import wfs_pkg::*; #(
       write_epoch <= '0;
     end else begin
       live0 <= smp_valid & smp_active;
-      slot0 <= smp_slot;
+      // The slot moves only with an active sample, so the weight and previous-sample
+      // selects of an idle lane stay still.
+      if (smp_valid & smp_active) begin
+        slot0 <= smp_slot;
+      end
       epoch_first0 <= smp_epoch_first;
       interval_first0 <= smp_interval_first;
       for (int s = 0; s < SLOTS; s++) begin
@@ -67,6 +91,30 @@ module wfs_tile_lane import wfs_pkg::*; #(
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_busy <= 1'b0;
+      control_pending <= 1'b0;
+    end else begin
+      control_pending <= control_request;
+      // set in the cycles in which a gate below or a live bit may change
+      lane_busy <= (wgt_write & (wgt_channel[CH_W-1:2] == (CH_W-2)'(LANE)))
+                 | (smp_valid & (smp_epoch_first | smp_interval_first))
+                 | (smp_valid & smp_active)
+                 | live0 | live1 | live2 | live3 | live4;
+    end
+  end
+
+  // lane clock for the channel and stage gates and the live bits
+  logic lane_clk;
+
+  wfs_clock_gate u_lane_gate (
+    .clk(clk),
+    .enable(lane_busy | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(lane_clk)
+  );
 
   // input register, sample
   logic                       sample_enable;
@@ -108,14 +156,14 @@ module wfs_tile_lane import wfs_pkg::*; #(
 
     // shadow writes
     wfs_clock_gate u_interval_gate (
-      .clk(clk),
+      .clk(lane_clk),
       .enable(write_interval[s]),
       .scan_en(scan_en),
       .gated_clk(interval_clk)
     );
 
     wfs_clock_gate u_epoch_gate (
-      .clk(clk),
+      .clk(lane_clk),
       .enable(write_epoch[s]),
       .scan_en(scan_en),
       .gated_clk(epoch_clk)
@@ -131,7 +179,7 @@ module wfs_tile_lane import wfs_pkg::*; #(
 
     // commit, the epoch shadow wins
     wfs_clock_gate u_active_gate (
-      .clk(clk),
+      .clk(lane_clk),
       .enable(commit0[s]),
       .scan_en(scan_en),
       .gated_clk(active_clk)
@@ -143,7 +191,7 @@ module wfs_tile_lane import wfs_pkg::*; #(
 
     // previous sample
     wfs_clock_gate u_previous_gate (
-      .clk(clk),
+      .clk(lane_clk),
       .enable(load0[s]),
       .scan_en(scan_en),
       .gated_clk(previous_clk)
@@ -167,7 +215,6 @@ module wfs_tile_lane import wfs_pkg::*; #(
   logic signed [SAMPLE_W-1:0] prior_i;
   logic signed [SAMPLE_W-1:0] prior_q;
   logic                       stage1_clk;
-  logic                       live1;
   logic signed [DIFF_W-1:0]   difference_i1;
   logic signed [DIFF_W-1:0]   difference_q1;
   logic signed [SAMPLE_W-1:0] sample_i1;
@@ -184,7 +231,7 @@ module wfs_tile_lane import wfs_pkg::*; #(
   assign prior_q = epoch_first0 ? '0 : previous_q[slot0];
 
   wfs_clock_gate u_stage1_gate (
-    .clk(clk),
+    .clk(lane_clk),
     .enable(live0),
     .scan_en(scan_en),
     .gated_clk(stage1_clk)
@@ -207,7 +254,6 @@ module wfs_tile_lane import wfs_pkg::*; #(
   logic signed [SCALED_W-1:0] scaled_q;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                       stage2_clk;
-  logic                       live2;
   logic signed [SAMPLE_W-1:0] step_i2;
   logic signed [SAMPLE_W-1:0] step_q2;
   logic signed [SAMPLE_W-1:0] sample_i2;
@@ -218,7 +264,7 @@ module wfs_tile_lane import wfs_pkg::*; #(
   assign scaled_q = $signed({1'b0, frac1}) * difference_q1 + SCALED_W'(1 << (FRAC_W - 1));
 
   wfs_clock_gate u_stage2_gate (
-    .clk(clk),
+    .clk(lane_clk),
     .enable(live1),
     .scan_en(scan_en),
     .gated_clk(stage2_clk)
@@ -234,14 +280,13 @@ module wfs_tile_lane import wfs_pkg::*; #(
 
   // stage 3: interpolated sample
   logic                       stage3_clk;
-  logic                       live3;
   logic signed [SAMPLE_W-1:0] delayed_i3;
   logic signed [SAMPLE_W-1:0] delayed_q3;
   logic signed [WEIGHT_W-1:0] weight_i3;
   logic signed [WEIGHT_W-1:0] weight_q3;
 
   wfs_clock_gate u_stage3_gate (
-    .clk(clk),
+    .clk(lane_clk),
     .enable(live2),
     .scan_en(scan_en),
     .gated_clk(stage3_clk)
@@ -256,14 +301,13 @@ module wfs_tile_lane import wfs_pkg::*; #(
 
   // stage 4: partial products
   logic                     stage4_clk;
-  logic                     live4;
   logic signed [PART_W-1:0] part_ii4;
   logic signed [PART_W-1:0] part_qq4;
   logic signed [PART_W-1:0] part_iq4;
   logic signed [PART_W-1:0] part_qi4;
 
   wfs_clock_gate u_stage4_gate (
-    .clk(clk),
+    .clk(lane_clk),
     .enable(live3),
     .scan_en(scan_en),
     .gated_clk(stage4_clk)
@@ -278,12 +322,11 @@ module wfs_tile_lane import wfs_pkg::*; #(
 
   // stage 5: complex product
   logic                        stage5_clk;
-  logic                        live5;
   logic signed [PRODUCT_W-1:0] product_i5;
   logic signed [PRODUCT_W-1:0] product_q5;
 
   wfs_clock_gate u_stage5_gate (
-    .clk(clk),
+    .clk(lane_clk),
     .enable(live4),
     .scan_en(scan_en),
     .gated_clk(stage5_clk)
@@ -295,7 +338,7 @@ module wfs_tile_lane import wfs_pkg::*; #(
   end
 
   // live bits: valid sample of an active channel
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       live1 <= 1'b0;
       live2 <= 1'b0;
