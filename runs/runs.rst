@@ -98,6 +98,24 @@ outlines taken out of the top's core.
      - 0
      - 0
      - 62.1%
+   * - flow-7
+     - wfs_tile
+     - GDS
+     - +0.767
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 67.4%
+   * - flow-7
+     - wfs
+     - GDS
+     - +0.188 (sign-off +0.137)
+     - 0
+     - +0.009 (sign-off +0.015)
+     - 0
+     - 0
+     - 62.1%
 
 Run place-1 (commit acc85dd) was the first placement of both levels. The outlines were sized
 from the first synthesis (tile 19,899 cells and 3,532 flops, top 33,698 cells and 11,281 flops)
@@ -161,3 +179,40 @@ the reset crossed the top from its synchronizer near the west edge, through the 
 mux and a chain of twenty repair buffers, into the tiles' 3.3 ns input budget. Each tile now
 takes its reset from a register of its own, placed beside it and released a cycle after the
 core. Sign-off's timing on flow-6 gives setup +0.257 ns and hold +0.030 ns at the top.
+
+The first run of the power script on flow-6 missed both ratios:
+
+.. code-block:: text
+
+   run          cells mW    SRAM mW   total mW
+   full          172.225      4.463    176.688
+   quarter        78.152      2.921     81.073
+   idle           42.231      2.407     44.638
+   idle/full         24.5%    25.3%
+   quarter/full      45.4%    45.9%
+
+A breakdown by instance showed the lanes' NCO, LFSR and index registers at 2.4 mW in idle
+(4.3 mW at full load), the per-stage registers of every lane near their full-load power, and
+the tiles' clock trees at 6.7 mW. The lanes' state selects rotated every cycle, so the shared
+NCO adders toggled the inputs of every disabled channel's registers, and the tiles clocked
+every slot whether or not its channel was active. Run flow-7 (commit c599dd0) holds the
+selects while no channel steps, nests each lane's channel gates under a lane gate computed a
+cycle ahead, gives the lane's load decode, bank address and output register gates of their
+own, and clocks the spine's per-lane sample copies, the tile lanes and the accumulator by
+active samples alone.
+
+.. code-block:: text
+
+   run          cells mW    SRAM mW   total mW
+   full          178.573      4.452    183.024
+   quarter        63.050      2.914     65.964
+   idle           17.972      2.402     20.374
+   idle/full         10.1%    11.1%
+   quarter/full      35.3%    36.0%
+
+Full load rose by 4 mW, mostly in the clock subtrees under the new gates. Against the full
+load before the change, idle would be 10.3% and quarter load 36.1% and 36.9%, so the ratios do
+not rest on that rise. The gated share rose from 95.4% to 97.5%. The top's hold margin fell to
++0.015 ns at sign-off's fast corner, which is thin but positive. Flat timing of flow-7 gives
+func setup +0.188 ns at the slow corner and hold +0.015 ns at the fast corner, with the tiles'
+registers clocked 0.06 to 0.10 ns before the top's.
