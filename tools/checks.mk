@@ -38,14 +38,14 @@ check-scan: $(NETLISTS) $(SCAN_LOGS)
 	@$(call scan_shift,$(NETLISTS),$(CHECKS)/scan_shift.log)
 
 # Each check on an input spoiled on purpose, which it must fail: the pslverr
-# register without its reset, half of the tile's gated clocks bypassed, and
+# register without its reset, the tile's clock gates replaced by another cell, and
 # the first scan input pin of the top's netlist cut from its chain.
 BAD := $(CHECKS)/bad
 checks-bad: $(NETLISTS) $(SCAN_LOGS)
 	rm -rf $(BAD) && mkdir -p $(BAD) && cp -r rtl $(BAD)/rtl
 	sed -i '/^ *error_reg <= 1.b0;/d' $(BAD)/rtl/wfs_apb_bridge.sv
 	@$(call reset_x,$(addprefix $(BAD)/,$(RTL)),$(BAD)/reset_x.log); grep -q '^reset_x: pslverr unknown' $(BAD)/reset_x.log
-	sed 's/\.CLK(_\([0-9]*[02468]\)_)/.CLK(clk)/' build/wfs_tile/$(NETLIST_STAGE).v > $(BAD)/wfs_tile.v
+	sed 's/^\( *\)sg13g2_slgcp_1 /\1sg13g2_spoiled_gate /' build/wfs_tile/$(NETLIST_STAGE).v > $(BAD)/wfs_tile.v
 	python3 scripts/check_gating.py $(BAD)/wfs_tile.v | tee $(BAD)/gating.log; grep -q '^wfs_tile: .*FAIL' $(BAD)/gating.log
 	sed '0,/\.SCD(/s/\.SCD([^)]*)/.SCD()/' build/wfs/$(NETLIST_STAGE).v > $(BAD)/wfs.v
 	@$(call scan_shift,$(BAD)/wfs.v build/wfs_tile/$(NETLIST_STAGE).v,$(BAD)/scan_shift.log); grep -q 'first wrong' $(BAD)/scan_shift.log
