@@ -216,3 +216,22 @@ not rest on that rise. The gated share rose from 95.4% to 97.5%. The top's hold 
 +0.015 ns at sign-off's fast corner, which is thin but positive. Flat timing of flow-7 gives
 func setup +0.188 ns at the slow corner and hold +0.015 ns at the fast corner, with the tiles'
 registers clocked 0.06 to 0.10 ns before the top's.
+
+Sign-off
+--------
+
+``make signoff`` on a clean checkout of commit 02ed8e6 (flow-7) rebuilt both levels, ran the
+sign-off command on the tile (run 6) and the top (run 3) and the project's own scripts, in 24
+minutes at 8 jobs. Both levels gave SIGNOFF PASS, and every own script passed and failed on
+its spoiled input (make_signoff_run2.txt). The run before it, on commit 01698c8, failed only
+on the pending rows of the record, which it wrote into signoff.csv, and on the spoiled input
+of the gated-flop check, whose pattern matched the placed netlist's clock nets but not the
+final one's.
+
+.. code-block:: text
+
+   SIGNOFF PASS wfs_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS wfs: 31 passed; not applicable: frozen, rebuilt, faults
+
+The bench then gained a full-load first epoch in the quarter run, to catch a tile mutant, and
+``make signoff`` ran again on commit aa92a65 (make_signoff_run3.txt).
