@@ -37,7 +37,7 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
        half is released, and the epoch commit wins over the interval commit.
      - bench run swap, with INTERVAL dividing the epoch and strobes at every
        offset of the pass, and bench run random
-     - passed (sign-off runs tile 5, top 2)
+     - passed (sign-off runs tile 7, top 4)
    * - R2
      - ``rst_n`` asserts after a read has finished in the core but before the
        acknowledge reaches ``pclk``, and the bridge answers with ``pslverr``
@@ -54,7 +54,7 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
      - bench run resets, with each reset alone and both, at minimum length, in
        every cycle of a transfer, from a random start state, and an access in
        the first cycle after each, and bench run apb
-     - passed, also in gate simulation from random starts (sign-off runs tile 5, top 2)
+     - passed, also in gate simulation from random starts (sign-off runs tile 7, top 4)
    * - R3
      - The columns add to 0.6 + 0.9 + 0.06 + 1.55 = 3.11 mm in a 3.0 mm core,
        and four tiles of 0.36 mm with 40 um channels need 1.56 mm of a 1.5 mm
@@ -63,7 +63,7 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
      - Column widths derived from the macro widths (0.52 + 0.90 + 0.06 +
        1.52 mm), tiles 97 rows high with channels of about 11 um.
      - floorplan check (utilization, channel widths), synthesis size
-     - passed (flow-6: channels 22.68 um)
+     - passed (flow-7: channels 22.68 um)
    * - R4
      - Outlines sized from plain flops overfill once scan flops replace them
        (14.5 um² more each). A tile of 2,060 flops or more goes from 68% to
@@ -74,7 +74,7 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
        full flop count the top is at 66% in the first floorplan, and the lane
        quad widens if the first synthesis confirms it.
      - synthesis size, floorplan check after scan and the clock tree
-     - passed (flow-6: routed 67.4% tile, 62.1% top)
+     - passed (flow-7: routed 67.4% tile, 62.1% top)
    * - R5
      - Metal1 and Metal5 both run horizontally in the kit. In a 360 um tile
        with 48 VDD rails and about 5 Metal5 straps, 43 rails reach no strap
@@ -83,7 +83,7 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
      - Vertical Metal4 straps every 100.8 um in the tile. At the top,
        TopMetal1 joins the rails, the tiles and the SRAM straps.
      - grid and IR checks of each level in sign-off
-     - passed (sign-off runs tile 5, top 2: IR drop 0.06% and 0.22%)
+     - passed (sign-off runs tile 7, top 4: IR drop 0.065% and 0.22%)
    * - R6
      - At 5 lanes a half needs 320 record words and 320 weight words, more
        than a 256-word macro holds, and the frame grows to 480 beats. The
@@ -105,7 +105,7 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
        dropped and counted.
      - bench run stream, with a reset in mid-frame, a lost beat and a
        misplaced marker
-     - passed (sign-off runs tile 5, top 2)
+     - passed (sign-off runs tile 7, top 4)
    * - R8
      - Frame N+1 completes 200 cycles after strobe N+1, is used at strobe N+2
        with initial phases 1 ms old, and holds off frame N+2, so every later
@@ -114,7 +114,7 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
      - A frame whose strobe has passed is discarded and the half reopens. R12
        makes the rule exact.
      - bench run swap, with one late frame followed by frames on time
-     - passed (sign-off runs tile 5, top 2)
+     - passed (sign-off runs tile 7, top 4)
    * - R9
      - The weight pass starts at boundary T and its first write reaches
        channel 0's interval shadow at about T+12, before the commit at about
@@ -124,7 +124,7 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
        must end within the rest of the interval.
      - bench run swap at the shortest interval, sample-exact across interval
        boundaries, and bench run workload
-     - passed (sign-off runs tile 5, top 2)
+     - passed (sign-off runs tile 7, top 4)
    * - R10
      - The address register beside the macro loads at one edge, the macro
        latches it at the next and DOUT is captured at the third, so the read
@@ -133,7 +133,7 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
      - The latency table has the row, and the block uses 21 cycles with 3
        spare.
      - latency and spread figures of every bench run that starts an epoch
-     - passed (21 cycles, spread 0, sign-off run top 2)
+     - passed (21 cycles, spread 0, sign-off run top 4)
    * - R11
      - In the first drawing K0 faced the north edge, K3 and W0 faced each
        other with no logic between, and a K0 DOUT bit had to run about 525 um
@@ -144,7 +144,7 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
        to back.
      - floorplan check (macro orientation), placement timing of the SRAM
        read paths
-     - passed (flow-6, sign-off setup +0.257 ns)
+     - passed (flow-7, sign-off setup +0.137 ns)
    * - R12
      - A late frame cannot be told from the next one. After a DMA stall every
        later epoch runs one frame behind, and after an underrun that follows a
@@ -155,7 +155,7 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
        own strobe and discarded once that strobe has passed.
      - bench run swap, with a DMA stall, an underrun after a reset and a
        frame that completes in the cycle of its strobe, and bench run stream
-     - passed (sign-off runs tile 5, top 2)
+     - passed (sign-off runs tile 7, top 4)
    * - R13
      - ``INTERVAL`` written over APB takes effect at once, but the frame's
        differences were computed for one interval. A change cannot be made in
@@ -167,7 +167,7 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
        takes that frame.
      - bench run swap, with both fields changed between frames and written
        during a frame
-     - passed (sign-off runs tile 5, top 2)
+     - passed (sign-off runs tile 7, top 4)
    * - R14
      - At 5 lanes the weight pass needs 80 models × 7 accesses = 560 cycles,
        more than the 488 cycles left in an interval of 128 samples.
@@ -176,4 +176,4 @@ Every bench run is also part of sign-off, on the RTL and on both netlists.
        leaves 640 − 24 = 616 cycles for a pass of at most 576.
      - make lanes at 5 lanes, bench run apb (a shorter interval is
        refused) and bench run swap at the shortest interval
-     - passed (make lanes, sign-off run top 2)
+     - passed (make lanes, sign-off run top 4)

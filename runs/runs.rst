@@ -234,4 +234,10 @@ final one's.
    SIGNOFF PASS wfs: 31 passed; not applicable: frozen, rebuilt, faults
 
 The bench then gained a full-load first epoch in the quarter run, to catch a tile mutant, and
-``make signoff`` ran again on commit aa92a65 (make_signoff_run3.txt).
+``make signoff`` ran again on commit aa92a65 (make_signoff_run3.txt, 27 minutes). Both
+levels gave SIGNOFF PASS again (tile run 7, top run 4) and every own script passed. With the
+new quarter run, quarter load reads 35.8% of full load on standard cells and 36.5% in total,
+and the top's mutant draw caught 27 of 30 (17 of 20 in control). The tile's draw caught 29 of
+30 and 14 of 20 in control, exactly its bar: six control survivors in the tile lane's gate
+enables and the accumulator's enable came with the gating change and have not yet been
+analysed one by one.
