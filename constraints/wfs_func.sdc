@@ -6,14 +6,36 @@ create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.2 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 
-# The flow leaves scan_en and test_mode free (FLOW_SCAN_FREE) so that the
-# shift paths get hold repair together with the functional ones.
+# The flow leaves scan_en free (FLOW_SCAN_FREE) so that the shift paths get
+# hold repair together with the functional ones. Its transition is then
+# timed as below, at the rate at which it switches.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   # scan held off: flops take their functional input, gates follow their enables
   set_case_analysis 0 [get_ports scan_en]
-  # resets pass their synchronizers, as in operation
-  set_case_analysis 0 [get_ports test_mode]
 }
+
+# Resets pass their synchronizers, as in operation. test_mode only picks the
+# source of each reset, and every mode holds it, so its own transitions are
+# timed nowhere. The flow holds it too: left free there, it was timed as a
+# 150 MHz input through the reset trees and missed by 1 ns, and repair spent
+# hundreds of buffers on it. The shift mode times the bypass from rst_n.
+set_case_analysis 0 [get_ports test_mode]
 
 set top_mode func
 source constraints/wfs_ports.sdc
+
+# scan_en in the flow: it switches only in test, on an edge of the tester's
+# 40 ns shift clock, six periods of clk. Its transition is timed as the shift
+# mode times it: the shift port budget of 16 ns, captured six clk periods
+# (40 ns) after launch, and hold at the launch edge as before. The shift mode
+# (wfs_shift.sdc) leaves scan_en free and times the same transition at its
+# 40 ns period with the same 16 ns, and sign-off reads that mode, so these
+# exceptions ask nothing that sign-off does not check.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set_input_delay {*}$core -max 16.0 [get_ports scan_en]
+  set_multicycle_path -setup 6 -from [get_ports scan_en] -to [get_clocks clk]
+  # hold stays at the launch edge, as in the shift mode
+  set_multicycle_path -hold 5 -from [get_ports scan_en] -to [get_clocks clk]
+  # the pclk flops of chain 4, which the shift mode times at 40 ns as well
+  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+}

@@ -86,7 +86,15 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # until after the acknowledge, at least two cycles of the slower side, so one
 # core period bounds the skew between each held word and its handshake.
 set_max_delay 6.666 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+if {$top_mode eq "func"} {
+  set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+} else {
+  # In shift, scan_en (timed against clk) reaches the pclk flops of chain 4
+  # too. The tester drives both clocks from its shift clock then, so scan_en
+  # is a shift input there like any other, timed at the 40 ns period, and the
+  # bound of the crossings starts at the clk registers.
+  set_max_delay 6.666 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+}
 # held words and synchronizers, as above
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

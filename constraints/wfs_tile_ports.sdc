@@ -19,9 +19,11 @@
 # 1.7 mm to its west edge take about 1.0 ns, and 0.3 ns covers the clock
 # spread: 3.3 + 1.0 + 0.3 = 4.6 ns.
 #
-# rst_n comes from the top's reset synchronizer over a buffer tree across the
-# top, and scan_en from the top's port: both keep the 3.3 ns of a port that
-# has no named budget. In shift every port has 40% of the 40 ns period.
+# rst_n comes from a register of the top placed beside the tile (in shift,
+# from the top's rst_n port past that register), and scan_en from the top's
+# port. Both keep the 3.3 ns of a port that has no named budget, and the flow
+# times scan_en at the shift rate instead (wfs_tile_func.sdc). In shift every
+# port has 40% of the 40 ns period.
 if {$tile_mode eq "func"} {
   set bus_in 1.5
   set bus_out 3.0

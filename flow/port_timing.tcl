@@ -63,6 +63,13 @@ set outputs [all_outputs]
 # level above must repeat that bound itself.
 unset_path_exceptions -setup -from $inputs
 
+# The flow times scan_en at the shift rate by a multicycle path, whose setup
+# half goes above. Its hold half goes too, or the layout's hold check at
+# scan_en would move five periods back.
+if {[llength [get_ports -quiet scan_en]]} {
+  unset_path_exceptions -hold -from [get_ports scan_en]
+}
+
 foreach clock $clocks {
   foreach port $inputs {
     catch {unset_input_delay -clock $clock $port}
