@@ -49,14 +49,18 @@ endef
 synth_inputs_wfs_tile = $(RTL_wfs_tile) tools/synth.tcl constraints/wfs_tile_func.sdc constraints/wfs_tile_ports.sdc
 synth_inputs_wfs = $(RTL_wfs) tools/synth.tcl constraints/wfs_func.sdc constraints/wfs_ports.sdc \
   $(TILE_VIEWS)/wfs_tile.lef $(TILE_VIEWS)/wfs_tile_slow.lib
+# Every stage from placement on repairs against the constraints and, at the
+# top, the tile's views, so these count as its inputs too.
+timing_inputs = constraints/$(1)_func.sdc constraints/$(1)_ports.sdc \
+  $(if $(filter wfs,$(1)),$(TILE_VIEWS)/wfs_tile.lef $(TILE_VIEWS)/wfs_tile_slow.lib $(TILE_VIEWS)/wfs_tile_fast.lib)
 floorplan_inputs = build/$(1)/synth/$(1).v flow/$(1).mk flow/tracks.tcl flow/scan_replace.tcl flow/$(1)_pdn.tcl \
-  $(wildcard flow/$(1)_macros.tcl) constraints/$(1)_func.sdc constraints/$(1)_ports.sdc \
-  $(if $(filter wfs,$(1)),$(TILE_VIEWS)/wfs_tile.lef $(TILE_VIEWS)/wfs_tile_slow.lib)
-place_inputs = build/$(1)/floorplan.odb flow/$(1).mk flow/$(1)_pins.tcl flow/$(1)_scan.tcl flow/scan_chains.tcl
+  $(wildcard flow/$(1)_macros.tcl) $(timing_inputs)
+place_inputs = build/$(1)/floorplan.odb flow/$(1).mk flow/$(1)_pins.tcl flow/$(1)_scan.tcl flow/scan_chains.tcl \
+  flow/pre_resize.tcl flow/scan_enable_tree.tcl flow/input_buffers.tcl flow/share_ties.tcl $(timing_inputs)
 cts_inputs = build/$(1)/placed.odb flow/$(1).mk flow/post_cts.tcl $(wildcard flow/$(1)_cts.tcl flow/$(1)_post_cts.tcl) \
-  constraints/$(1)_func.sdc constraints/$(1)_ports.sdc
-grt_inputs = build/$(1)/cts.odb flow/$(1).mk flow/$(1)_route.tcl
-route_inputs = build/$(1)/grt.odb flow/$(1).mk flow/read_extracted.tcl $(wildcard flow/$(1)_eco.tcl)
+  $(timing_inputs)
+grt_inputs = build/$(1)/cts.odb flow/$(1).mk flow/$(1)_route.tcl $(timing_inputs)
+route_inputs = build/$(1)/grt.odb flow/$(1).mk flow/read_extracted.tcl $(wildcard flow/$(1)_eco.tcl) $(timing_inputs)
 final_inputs = build/$(1)/routed.odb flow/$(1).mk $(if $(filter wfs,$(1)),build/wfs_tile/final.gds)
 
 ORFS_RESULTS = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base

@@ -42,6 +42,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/wfs_tile_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/wfs_tile_scan.tcl
+export PRE_RESIZE_TCL = $(ROOT)/flow/pre_resize.tcl
+export POST_RESIZE_TCL = $(ROOT)/flow/share_ties.tcl
 
 # clock tree
 #

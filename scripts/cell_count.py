@@ -24,8 +24,10 @@ def kind_of(name, master):
         return "clock tree buffers"
     if name.startswith("hold") or master.startswith("sg13g2_dlygate"):
         return "hold buffers and delay cells"
-    if re.match(r"(input|output)\d", name):
+    if re.match(r"(input|output)(\d|_)", name):
         return "port buffers"
+    if name.startswith("scan_en_tree"):
+        return "scan enable tree"
     if re.match(r"(rebuffer|split|buffer|wire|max_cap|max_length|fanout|place)\d*", name):
         return "repair buffers"
     if re.match(r"sg13g2_(buf|inv)", master):
