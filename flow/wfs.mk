@@ -69,7 +69,12 @@ export POST_RESIZE_TCL = $(ROOT)/flow/share_ties.tcl
 # against the built tree. Setup repair aims 0.2 ns beyond the limit, since
 # sign-off's maximum RC reads about 0.15 ns worse than the flow's nominal
 # one on the SRAM read paths. Hold into the SRAMs needs a margin of 0.1 ns.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2
+#
+# Every level of the tree above the leaves takes the builder's non-default
+# rule (double width and spacing), and global routing keeps those nets on
+# Metal4 and Metal5 (flow/wfs_route.tcl): the trunks run 1.7 mm to the tiles
+# and across the lane quad, clear of the crowded lower layers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2 -apply_ndr full
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(ROOT)/flow/wfs_cts.tcl

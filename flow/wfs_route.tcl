@@ -7,7 +7,8 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.1
-set_routing_layers -signal Metal2-Metal5
+# clock nets above the leaves on the two highest signal layers
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
