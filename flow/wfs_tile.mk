@@ -17,9 +17,9 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq
 
 # floorplan
 #
-# The tile is one of four stacked along the top's east edge, so its height is
-# a quarter of the top's core height (about 1.61 mm for a core twice as wide
-# as tall) less three 20 um channels: 102 rows of 3.78 um, 385.56 um. Its
+# The tile is one of four stacked along the top's east edge, so its die is a
+# quarter of the top's core height (1,640.52 um) less three channels of
+# 22.68 um (6 rows), 393.12 um, and its core 102 rows of 3.78 um, 385.56 um. Its
 # width was first sized from synthesis, with every flop at scan flop area and
 # 17.5% growth at 68%, which left the routed tile at 62.6% (run flow-3): the
 # tree, repair and hold cells took less than the allowance. The width now

@@ -9,7 +9,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Metal1 and Metal5 both run east to west, so the Metal4 straps join them.
-# Their 1.8 um on a 40.32 um pitch takes 4% of the Metal4 tracks.
+# Each 1.8 um strap with its spacing covers 5 of the 84 Metal4 tracks (0.48 um
+# pitch) in its 40.32 um pitch, 6% of them.
 define_pdn_grid -name tile_grid -voltage_domains CORE -pins Metal5
 add_pdn_stripe -grid tile_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid tile_grid -layer Metal4 -width 1.8 -pitch 40.32 -offset 10.08
