@@ -242,3 +242,5 @@ clean:
 # hand-off views of each level, and flat timing across the hierarchy
 include flow/handoff.mk
 include flow/integration.mk
+include flow/clock.mk
+include flow/repair.mk

@@ -85,6 +85,8 @@ own flat_timing flat-timing
 own power power
 own liberty handoff-check
 own cells cells
+own clock clock-figures
+own repair repair-cells
 
 # each own check on its spoiled input, which it must fail
 own checks_bad checks-bad NETLIST_STAGE=final
@@ -93,6 +95,8 @@ own flat_timing_bad flat-timing-bad
 own power_bad power-bad
 own liberty_bad handoff-check-bad
 own lanes_bad lanes-bad
+own clock_bad clock-figures-bad
+own repair_bad repair-cells-bad
 
 echo
 echo "Summary"

@@ -1,0 +1,36 @@
+# Repair cells of each level's layout, by kind and by the net that they
+# serve, from the stage databases of the build in REPAIR_FROM
+
+REPAIR_FROM ?= build
+REPAIR_TO ?= build/repair
+REPAIR_STAGES ?= floorplan placed cts grt routed final
+
+# Inputs are named by their absolute paths, so that a missing database stops
+# the lists and never starts a layout step.
+repair_from := $(abspath $(REPAIR_FROM))
+repair_last := $(lastword $(REPAIR_STAGES))
+repair_inputs := $(foreach l,$(LEVELS),$(foreach s,$(REPAIR_STAGES),$(repair_from)/$(l)/$(s).odb))
+
+# Each stage's list looks its cells up in the lists of the stages before it.
+.PHONY: repair-cells repair-cells-bad
+repair-cells: $(repair_inputs) flow/repair_cells.tcl scripts/repair_summary.py
+	rm -rf $(REPAIR_TO) && mkdir -p $(REPAIR_TO)
+	@for level in $(LEVELS); do earlier=""; for stage in $(REPAIR_STAGES); do \
+	  echo "repair cells of $$level at stage $$stage"; \
+	  list=$(REPAIR_TO)/$${level}_$$stage.csv; \
+	  FLOW_HOME=$(FLOW_HOME) REPAIR_LEVEL=$$level REPAIR_STAGE=$$stage REPAIR_ODB=$(repair_from)/$$level/$$stage.odb \
+	    REPAIR_EARLIER="$$earlier" REPAIR_LIST=$$list $(call layout_script,flow/repair_cells.tcl) \
+	    > $(REPAIR_TO)/$${level}_$$stage.log 2>&1 || { tail -n 5 $(REPAIR_TO)/$${level}_$$stage.log; exit 1; }; \
+	  earlier="$$earlier $$list"; \
+	done; done
+	python3 scripts/repair_summary.py $(foreach l,$(LEVELS),$(REPAIR_TO)/$(l)_$(repair_last).csv) > $(REPAIR_TO)/summary.txt; \
+	  status=$$?; cat $(REPAIR_TO)/summary.txt; exit $$status
+
+# the summary on a tile list whose first row lost a field, which it must fail
+repair-cells-bad: $(REPAIR_TO)/wfs_tile_$(repair_last).csv
+	rm -rf $(REPAIR_TO)/bad && mkdir -p $(REPAIR_TO)/bad
+	sed '4s/,[^,]*$$//' $< > $(REPAIR_TO)/bad/wfs_tile.csv
+	if python3 scripts/repair_summary.py $(REPAIR_TO)/bad/wfs_tile.csv > $(REPAIR_TO)/bad/result.log; then exit 1; fi
+	cat $(REPAIR_TO)/bad/result.log
+	grep -q '^FAIL  .* line 4: 15 fields, 16 expected' $(REPAIR_TO)/bad/result.log
+	@echo "the repair summary failed on its spoiled input"
