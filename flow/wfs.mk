@@ -66,9 +66,12 @@ export POST_RESIZE_TCL = $(ROOT)/flow/share_ties.tcl
 # The SRAM clock pins leave the clock net while the tree is built and join
 # the tree one buffer above the leaf of their address registers after it.
 # Timing repair runs in the hook, once the constraints are read again
-# against the built tree. Setup repair aims 0.2 ns beyond the limit, since
-# sign-off's maximum RC reads about 0.15 ns worse than the flow's nominal
-# one on the SRAM read paths. Hold into the SRAMs needs a margin of 0.1 ns.
+# against the built tree. Setup repair aims 0.1 ns beyond the limit. It aimed
+# 0.2 ns beyond while the flow took nominal parasitics, which read 0.15 ns
+# better than sign-off's on the SRAM read paths. The flow now scales them as
+# sign-off does, and on the same placement the wider margin cost about 1,200
+# repair and 750 hold cells more, which put the top over its 62% (runs
+# flow-10 and flow-11). Hold into the SRAMs needs a margin of 0.1 ns.
 #
 # Every level of the tree above the leaves takes the builder's non-default
 # rule (double width and spacing), and global routing keeps those nets on
@@ -79,7 +82,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(ROOT)/flow/wfs_cts.tcl
 export POST_CTS_TCL = $(ROOT)/flow/wfs_post_cts.tcl
-export SETUP_SLACK_MARGIN = 0.2
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing: signals on Metal2 to Metal5, supply pins on TopMetal2
