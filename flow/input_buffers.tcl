@@ -4,10 +4,9 @@
 # its place) toward its loads, up to 1.6 mm from the pin, and whatever
 # drives the pin then drives that wire. A timing view can give it only as a
 # lumped pin capacitance, which read up to 60 ps off the tile's layout.
-# Each input's buffer moves to its pin, at a strength of 2 at least since
-# dont_touch then keeps later repairs from taking it out or sizing it (a
-# buf_1 left so drove 0.18 pF of wire at a 1.15 ns slew). The wire behind it
-# is the buffer's to drive and the repairs' to mend.
+# Each input's buffer moves to its pin, at a strength of 4 at least since
+# dont_touch then keeps later repairs from taking it out or sizing it. The
+# wire behind it is the buffer's to drive and the repairs' to mend.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set clock_ports {}
@@ -31,7 +30,7 @@ foreach bterm [$block getBTerms] {
   # an input under case analysis in the flow has none yet
   if {[llength $loads] != 1 || ![regexp {^sg13g2_(buf|inv)_} [[$buffer getMaster] getName]]} {
     set name input_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
     set inner [odb::dbNet_create $block ${name}_net]
     foreach iterm $loads {
       $iterm disconnect
@@ -49,8 +48,8 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$buffer getMaster] getName] -> kind strength
-  if {$strength < 2} {
-    $buffer swapMaster [[ord::get_db] findMaster sg13g2_${kind}_2]
+  if {$strength < 4} {
+    $buffer swapMaster [[ord::get_db] findMaster sg13g2_${kind}_4]
   }
   $buffer setDoNotTouch 1
   incr moved

@@ -10,8 +10,8 @@
 # wire between them.
 set block [ord::get_db_block]
 set fanout_limit 8
-set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_1]
-set upper_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set upper_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 
 # groups of at most the limit, by halving along the longer side; the cut
 # keeps whole groups on one side where it can, so few are left half full

@@ -48,13 +48,10 @@ export POST_RESIZE_TCL = $(ROOT)/flow/share_ties.tcl
 # clock tree
 #
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
-# at most 8 sinks. The tree keeps to buffers: in one run the builder chose
-# inverter pairs, which took 996 cells for the 706 buffers of the run
-# before, with no shorter insertion (runs flow-11 and flow-12). The tree's
-# own step does no timing repair: the hook
+# at most 8 sinks. The tree's own step does no timing repair: the hook
 # reads the constraints again once the tree stands, so that port budgets
 # count from its mean arrival, and then repairs setup and hold at both corners.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15 -no_inverters
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(ROOT)/flow/post_cts.tcl
