@@ -6,20 +6,16 @@ create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.2 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 
-# The flow leaves scan_en free (FLOW_SCAN_FREE) so that the shift paths get
-# hold repair together with the functional ones. Its transition is then
-# timed as below, at the rate at which it switches.
+# The flow leaves scan_en and test_mode free (FLOW_SCAN_FREE): scan_en so that
+# the shift paths get hold repair together with the functional ones, and
+# test_mode so that both legs of every reset multiplexer are timed. Their own
+# transitions are then timed as below.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   # scan held off: flops take their functional input, gates follow their enables
   set_case_analysis 0 [get_ports scan_en]
+  # resets pass their synchronizers, as in operation
+  set_case_analysis 0 [get_ports test_mode]
 }
-
-# Resets pass their synchronizers, as in operation. test_mode only picks the
-# source of each reset, and every mode holds it, so its own transitions are
-# timed nowhere. The flow holds it too: left free there, it was timed as a
-# 150 MHz input through the reset trees and missed by 1 ns, and repair spent
-# hundreds of buffers on it. The shift mode times the bypass from rst_n.
-set_case_analysis 0 [get_ports test_mode]
 
 set top_mode func
 source constraints/wfs_ports.sdc
@@ -38,4 +34,11 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
   set_multicycle_path -hold 5 -from [get_ports scan_en] -to [get_clocks clk]
   # the pclk flops of chain 4, which the shift mode times at 40 ns as well
   set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+
+  # test_mode only picks the source of every reset, and every mode holds it,
+  # so no mode times a path from it. The chip switches it only while rst_n and
+  # presetn are asserted, when both inputs of each reset multiplexer are low
+  # and its output stays low, so these paths are false. Timed as a 150 MHz
+  # input they missed by 1 ns and cost hundreds of repair buffers.
+  set_false_path -from [get_ports test_mode]
 }
