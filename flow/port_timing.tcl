@@ -63,11 +63,14 @@ set outputs [all_outputs]
 # level above must repeat that bound itself.
 unset_path_exceptions -setup -from $inputs
 
-# The flow times scan_en at the shift rate by a multicycle path, whose setup
-# half goes above. Its hold half goes too, or the layout's hold check at
-# scan_en would move five periods back.
-if {[llength [get_ports -quiet scan_en]]} {
-  unset_path_exceptions -hold -from [get_ports scan_en]
+# The flow times scan_en at the shift rate by a multicycle path, and at the
+# top takes the paths from test_mode as false. The setup halves go above, and
+# the hold halves go too, or the layout's hold check at scan_en would move
+# five periods back and test_mode's would vanish.
+foreach name {scan_en test_mode} {
+  if {[llength [get_ports -quiet $name]]} {
+    unset_path_exceptions -hold -from [get_ports $name]
+  }
 }
 
 foreach clock $clocks {

@@ -14,6 +14,13 @@ foreach lib $::env(LIBERTY_MACRO_LIBS) {
 read_db $::env(STAGE_ODB)
 set level [current_design]
 read_view_sdc $::env(STAGE_SDC) $::env(LIBERTY_LOGS)/liberty_$corner.sdc
+
+# The flow's own exceptions time scan_en at the shift rate and take the paths
+# from test_mode as false. The view gives both with the arcs of any input,
+# for the chip to constrain as it uses them.
+foreach name {scan_en test_mode} {
+  unset_path_exceptions -from [get_ports $name]
+}
 read_spef $::env(LIBERTY_SPEF)
 
 write_liberty_view $level $corner $::env(LIBERTY)
