@@ -183,5 +183,12 @@ foreach inst [$block getInsts] {
   puts $out [join $fields ,]
   incr count
 }
-puts $out "# cells $count root_nets [dict size $roots]"
+# the scan enable tree's own buffers, which are no repair
+set tree 0
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_en_tree_\d+$} [$inst getName]]} {
+    incr tree
+  }
+}
+puts $out "# cells $count root_nets [dict size $roots] scan_en_tree $tree"
 close $out

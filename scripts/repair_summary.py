@@ -52,9 +52,10 @@ def read_list(path):
     rows = []
     for number, fields in enumerate(csv.reader(lines[3:]), start=4):
         if fields and fields[0].startswith("# cells"):
-            match = re.match(r"# cells (\d+) ", fields[0])
+            match = re.match(r"# cells (\d+) root_nets \d+ scan_en_tree (\d+)$", fields[0])
             if not match or int(match.group(1)) != len(rows):
                 fail(f"{path}: the closing line counts {fields[0]}, the list holds {len(rows)} cells")
+            header["scan_en_tree"] = int(match.group(2))
             return header, rows
         if len(fields) != len(COLUMNS):
             fail(f"{path} line {number}: {len(fields)} fields, {len(COLUMNS)} expected")
@@ -209,12 +210,15 @@ def main():
             first = chosen[0]
             floor = buffer_floor(first["sinks"], header["fanout_limit"])
             hold = sum(row["kind"] == "hold" for row in chosen)
+            own = header["scan_en_tree"] if first["class"] == "scan_en" else 0
+            cells = len(chosen) + own
             driver = first["driver_master"] + (f" of {first['driver_inputs']}" if first["driver_inputs"] else "")
             lines.append([header["level"], net, driver, first["sinks"], f"{first['span_um']:.0f}",
-                          len(chosen), hold, floor, len(chosen) - floor,
-                          f"{len(chosen) / floor:.2f}" if floor else "-"])
+                          own, len(chosen), hold, floor, cells - floor,
+                          f"{cells / floor:.2f}" if floor else "-"])
     table("Scan enable and reset trees against the fanout limit's floor",
-          ["level", "root net", "driver", "sinks", "span um", "cells", "hold", "floor", "above", "ratio"], lines)
+          ["level", "root net", "driver", "sinks", "span um", "tree", "repair", "hold", "floor", "above", "ratio"],
+          lines)
 
     # root nets with the most repair cells
     for header, rows in levels:
