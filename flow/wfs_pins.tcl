@@ -32,3 +32,8 @@ foreach t {0 1 2 3} {
   }
   set_io_pin_constraint -region $region -pin_names [get_ports $names]
 }
+
+# The pins stand where release 1.0 placed them within these stretches, since
+# the chip's floorplan is drawn against that abstract. Placed afresh, 145 of
+# them moved once the netlist changed.
+source [file join [file dirname [info script]] wfs_pin_positions.tcl]
