@@ -34,3 +34,22 @@ repair-cells-bad: $(REPAIR_TO)/wfs_tile_$(repair_last).csv
 	cat $(REPAIR_TO)/bad/result.log
 	grep -q '^FAIL  .* line 4: 15 fields, 16 expected' $(REPAIR_TO)/bad/result.log
 	@echo "the repair summary failed on its spoiled input"
+
+# scan_en's latest arrival at the scan flops and clock gates of each level, at
+# the slow corner of the build in REPAIR_FROM
+SCAN_ENABLE_TO ?= build/scan_enable
+scan_enable_libs_wfs_tile :=
+scan_enable_libs_wfs := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(repair_from)/wfs_tile/views/wfs_tile_slow.lib
+
+.PHONY: scan-enable-figures
+scan-enable-figures: $(foreach l,$(LEVELS),$(repair_from)/$(l)/final.odb) flow/scan_enable_arrival.tcl
+	rm -rf $(SCAN_ENABLE_TO) && mkdir -p $(SCAN_ENABLE_TO)
+	@for level in $(LEVELS); do \
+	  libs="$(scan_enable_libs_wfs)"; [ $$level = wfs_tile ] && libs=""; \
+	  LEVEL=$$level STAGE_ODB=$(repair_from)/$$level/final.odb STAGE_SPEF=$(repair_from)/$$level/final_timing.spef.slow \
+	    MACRO_LIBS_SLOW="$$libs" SCAN_ENABLE_FIGURES=$(SCAN_ENABLE_TO)/$$level.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(call layout_script,flow/scan_enable_arrival.tcl) > $(SCAN_ENABLE_TO)/$$level.log 2>&1 || \
+	    { tail -n 5 $(SCAN_ENABLE_TO)/$$level.log; exit 1; }; \
+	  grep -qx finished $(SCAN_ENABLE_TO)/$$level.txt || { echo "$$level: figures cut short"; exit 1; }; \
+	  cat $(SCAN_ENABLE_TO)/$$level.txt; \
+	done
