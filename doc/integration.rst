@@ -13,9 +13,9 @@ one supply domain.
 
 The ports and registers are specified in the Winnipeg-WFS interface
 specification, and the floorplan, clocking and budgets are derived in the
-Winnipeg-WFS design plan. Figures are from run flow-9 (release 1.0, commit
-08dcd5f), the layout that ``make signoff`` rebuilt from a clean checkout of
-that commit, unless a row says otherwise. The sign-off command and the
+Winnipeg-WFS design plan. Figures are from run flow-15, the layout of release
+1.1, that ``make signoff`` built from a clean checkout, unless a row says
+otherwise. Release 1.1 keeps the outline, pins and port budgets of release 1.0. The sign-off command and the
 project's own checks give most of them. The rest (pin positions, clock
 insertion, port slacks, scan chain lengths and the IR drop for each way of
 feeding the supply) come from ``make integration-figures`` on the same build,
@@ -46,7 +46,7 @@ The block is a plain rectangle, fixed at RTL freeze.
    * - Layers used inside
      - signals on Metal1 to Metal5, supply on Metal5, TopMetal1 and TopMetal2
    * - Contents
-     - four tiles stacked along the east side, 14 SRAMs, 63.1% utilization
+     - four tiles stacked along the east side, 14 SRAMs, 61.6% utilization
        (cells and SRAMs over the core outside the tiles)
 
 Every figure here holds for orientation R0. MX keeps the pin edges and only
@@ -216,11 +216,11 @@ The sign-off command feeds each level's supply pins along their whole length,
 which the chip can't do for the top, so we also analysed the top with the pins
 fed only where the chip can reach them. Our analysis runs at the typical
 corner with the full-load activity of the power check (section Power) and
-counts 183.5 mW in all (the power check gives 183.4 mW). Each tile draws the
-33.3 to 33.5 mW that the same run gives it, the top's own cells 45.4 mW and
-the SRAMs 4.5 mW. The sign-off command's own power check counted 195.6 mW
-for the top, with each tile at the 35.4 mW of its own run. All figures are
-from run flow-9 (release 1.0, commit 08dcd5f).
+counts 181.6 mW in all, as the power check does. Each tile draws the 33.5 to
+33.8 mW that the same run gives it, the top's own cells 42.6 mW and the SRAMs
+4.5 mW. The sign-off command's own power check counted 193.9 mW for the top,
+with each tile at the 35.6 mW of its own run. All figures are from run
+flow-15.
 
 .. list-table::
    :header-rows: 1
@@ -233,36 +233,36 @@ from run flow-9 (release 1.0, commit 08dcd5f).
      - Worse rail
    * - tile pins along their length
      - sign-off, tile
-     - 0.065%
-     - 0.060%
-     - 0.065%
+     - 0.064%
+     - 0.058%
+     - 0.064%
    * - top pins along their length
      - sign-off, top
-     - 0.225%
-     - 0.202%
-     - 0.225%
+     - 0.226%
+     - 0.203%
+     - 0.226%
    * - top pins along their length
      - ours
-     - 0.27%
-     - 0.30%
-     - 0.30%
+     - 0.22%
+     - 0.34%
+     - 0.34%
    * - top straps at both ends
      - ours
-     - 0.80%
-     - 0.81%
-     - 0.81%
+     - 0.73%
+     - 0.82%
+     - 0.82%
    * - top straps at the west end only
      - ours
-     - 2.56%
-     - 2.49%
-     - 2.56%
+     - 2.54%
+     - 2.48%
+     - 2.54%
 
 With the pins fed along their length our analysis gives more than sign-off
-(0.30% against 0.225%), since the two model the sources and the activity
+(0.34% against 0.226%), since the two model the sources and the activity
 differently. The two rows below it come from the same analysis, so they
-compare with 0.30%. With both ends of every strap fed, the top takes 0.81%,
+compare with 0.34%. With both ends of every strap fed, the top takes 0.82%,
 within its 1.5%, and the block as a whole about 0.88% of its 3%. Fed from the
-west end alone, the top would take 2.56%, well over its share, so the chip
+west end alone, the top would take 2.54%, well over its share, so the chip
 must feed both ends.
 
 
@@ -286,13 +286,14 @@ Clocks
 ======
 
 ``clk`` enters at the west edge (479.22 um) and drives one ``sg13g2_buf_8``,
-the root of the tree, about 685 um east of the pin. The pin loads 90 fF at the
-slow corner, 82 fF of it wire. ``pclk`` enters among the APB pins
-(1,074.78 um), drives one ``sg13g2_buf_4`` about 621 um east of the pin and
-loads 91 fF. The block was timed with an ``sg13g2_buf_8`` driving each clock
-pin, which gives a 93 ps transition at the ``clk`` root buffer at the slow
-corner. The tree runs a trunk east along the middle of the core and
-reaches each tile's clock pin early by the tile's own insertion delay. Each
+the root of the tree, about 623 um east of the pin. The pin loads 97 fF at the
+slow corner, 89 fF of it wire. ``pclk`` enters among the APB pins
+(1,074.78 um), drives one ``sg13g2_buf_16`` about 765 um east of the pin and
+loads 120 fF. The block was timed with an ``sg13g2_buf_8`` driving each clock
+pin, which gives a 100 ps transition at the ``clk`` root buffer at the slow
+corner. The tree runs a trunk east along the middle of the core, on Metal4
+and Metal5 with double width and spacing, and reaches each tile's clock pin
+early by the tile's own insertion delay. Each
 SRAM clock pin hangs one buffer above the leaf of its address register, so the
 SRAMs are clocked a little before the registers around them. The ``pclk`` tree
 stays in the control column near the west edge.
@@ -313,26 +314,29 @@ earliest, over the top's and the tiles' registers together.
      - Spread (ns)
      - ``pclk`` registers, min, mean, max (ns)
    * - slow, 1.08 V, 125 °C
-     - 2.473, 2.615, 2.736
-     - 2.359, 2.478 to 2.552, 2.604
-     - 2.334 to 2.457
-     - 0.377
-     - 0.981, 1.002, 1.028
+     - 2.528, 2.665, 2.767
+     - 2.344, 2.440 to 2.481, 2.543
+     - 2.409 to 2.552
+     - 0.423
+     - 0.778, 0.798, 0.820
    * - typical, 1.20 V, 25 °C
-     - 1.548, 1.637, 1.698
-     - 1.457, 1.538 to 1.588, 1.620
-     - 1.461 to 1.541
-     - 0.241
-     - 0.610, 0.619, 0.632
+     - 1.559, 1.645, 1.705
+     - 1.446, 1.514 to 1.538, 1.578
+     - 1.474 to 1.576
+     - 0.259
+     - 0.493, 0.502, 0.513
    * - fast, 1.32 V, −40 °C
-     - 1.009, 1.080, 1.115
-     - 0.939, 1.005 to 1.038, 1.061
-     - 0.952 to 1.026
-     - 0.176
-     - 0.395, 0.402, 0.409
+     - 1.011, 1.070, 1.110
+     - 0.939, 0.991 to 1.005, 1.032
+     - 0.952 to 1.028
+     - 0.171
+     - 0.325, 0.332, 0.339
 
-The slowest transition at a register clock pin is 0.205 ns at the slow corner,
-0.127 ns at the typical corner and 0.083 ns at the fast corner.
+The slowest transition at a register clock pin is 0.296 ns at the slow corner,
+0.198 ns at the typical corner and 0.140 ns at the fast corner, without derate
+and including the SRAM clock pins. Release 1.0 gave each figure above 0.05 ns
+earlier at the top's registers, so the chip's tree must lead each instance by
+the new figures.
 
 The chip's tree must give each instance the following.
 
@@ -341,7 +345,7 @@ The chip's tree must give each instance the following.
   chip's registers that exchange data with an instance must therefore be
   clocked at about that time. The chip's tree reaches each instance's ``clk``
   pin earlier than those registers by the mean insertion delay above
-  (2.615 ns at the slow corner), as the block's tree does for its tiles.
+  (2.665 ns at the slow corner), as the block's tree does for its tiles.
   Whatever difference is left comes out of the port slacks in section Port
   budgets.
 - A driver of at least the strength of ``sg13g2_buf_8`` near each clock pin,
@@ -400,15 +404,17 @@ registers that it reaches to one core period, with no hold check:
    set_max_delay 6.666 -ignore_clock_latency -from [get_ports {rst_n presetn}]
    set_false_path -hold -from [get_ports {rst_n presetn}]
 
-Inside the block the slowest of these paths takes about 2.1 ns at the slow
-corner (slack +4.561 ns). A Liberty arc can't carry such a bound. The block's
+Inside the block the slowest of these paths takes about 2.3 ns at the slow
+corner in mode ``func`` (slack +4.323 ns), and about 5.5 ns in mode ``shift``
+(slack +1.211 ns), where ``rst_n`` runs straight to every reset pin. A Liberty arc can't carry such a bound. The block's
 Liberty views time ``rst_n`` as an input with setup checks against ``clk`` and
 ``pclk``, and ``presetn`` with one against ``pclk``, as if they were
 synchronous. The chip's SDC must therefore repeat the bound for every
 instance, with the same maximum delay that ignores clock latency and no hold
 check, on the path from the chip's reset source through the instance's
 ``rst_n`` and ``presetn``. Against the Liberty view that path ends at the pin,
-and the chip's part of it has the remaining 4.5 ns. In scan shift
+and the chip's part of it has the remaining 4.3 ns, in mode ``shift``
+1.2 ns. In scan shift
 ``test_mode`` passes both resets straight past their synchronizers, and the
 tester holds them released.
 
@@ -437,54 +443,54 @@ arrival comes out of them.
    * - APB inputs
      - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
      - 8.0 (``pclk``)
-     - +9.382
-     - +0.111
+     - +8.723
+     - +0.110
    * - APB outputs
      - ``prdata``, ``pready``, ``pslverr``
      - 8.0 (``pclk``)
-     - +10.242
-     - +0.249
+     - +10.398
+     - +0.251
    * - Stream inputs
      - ``coef_valid``, ``coef_last``, ``coef_data``
      - 3.3
-     - +0.373
-     - +0.156
+     - +0.757
+     - +0.135
    * - Stream output
      - ``coef_ready``
      - 3.3
-     - +1.932
-     - +0.172
+     - +1.872
+     - +0.236
    * - Epoch strobe
      - ``epoch_strobe``
      - 2.7
-     - +2.213
-     - +0.255
+     - +2.550
+     - +0.166
    * - Element outputs
      - ``elem_valid``, ``elem_first``, ``elem_data``
      - 2.4
-     - +2.074
-     - +0.227
+     - +2.312
+     - +0.270
    * - Test inputs
      - ``scan_en``, ``test_mode``, ``scan_in``
      - 3.3
-     - +0.455
-     - +0.112
+     - +0.750
+     - +0.179
    * - Scan outputs
      - ``scan_out``
      - 3.3
-     - +1.057
-     - +0.153
+     - +0.941
+     - +0.218
    * - Resets
      - ``rst_n``, ``presetn``
      - 6.666 at most, to the registers that take them
-     - +4.561
+     - +4.323
      -
 
 In mode ``shift`` every port has 16 ns in and out of the 40 ns period, and the
-hold slacks are the same as in mode ``func``. Note that the stream inputs have
-the least setup margin of all the interfaces, so the DMA side must fit its
-launch and wire within the 3.3 ns budget with no more than about 0.37 ns of
-clock skew.
+hold slacks are the same as in mode ``func``. Note that the stream and test
+inputs have the least setup margin of all the interfaces, so the DMA side must
+fit its launch and wire within the 3.3 ns budget with no more than about
+0.75 ns of clock skew.
 
 The element outputs come from the tiles' output registers at their east edges
 and pass one port buffer in the 16.32 um strip between the tiles and the east
@@ -493,7 +499,7 @@ element pins on Metal3 at the same height, so that each wire stays within the
 10 fF that the block was timed with. Its capture registers must meet the
 2.4 ns external delay, including their setup time and clock skew against the
 block's mean arrival, and their hold time at the fast corner must stay within
-the +0.227 ns of hold slack. ``elem_valid`` and ``elem_first`` leave only
+the +0.270 ns of hold slack. ``elem_valid`` and ``elem_first`` leave only
 beside element 0. A DAC interface that needs them beside every element must
 buffer them on its side, within the same 2.4 ns.
 
@@ -506,7 +512,16 @@ and opens every clock gate, and ``test_mode`` bypasses the reset synchronizers.
 Both are high throughout shift and low in functional mode. Shift runs at
 25 MHz on both clocks, with the port budgets of mode ``shift``. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks. The lengths
-come from the stitching reports of the flow-9 layout.
+come from the stitching reports of the flow-15 layout.
+
+``scan_en`` may change only on an edge of the 40 ns shift clock, within the
+16 ns input budget of mode ``shift``, which times its transition to every scan
+flop and clock gate. Its buffer tree inside is built for that rate, not for
+150 MHz, so the chip must hold it low in functional mode and never switch it
+while ``clk`` runs at 150 MHz. ``test_mode`` is held in every mode, so its
+transitions are timed nowhere. It picks the source of every reset, so the chip
+must switch it only while ``rst_n`` and ``presetn`` are asserted, when both
+sources are low.
 
 .. list-table::
    :header-rows: 1
@@ -557,8 +572,8 @@ channels enabled, and the power window is the two epochs that follow it
 - Idle enables no channel after the first epoch. The clock tree up to the
   gates, the sequencer, the stream and the interval passes still run.
 
-The figures are from the power check (``make power``) of run flow-9 (release
-1.0, commit 08dcd5f), on the layout and testbench of that commit. The SRAM
+The figures are from the power check (``make power``) of run flow-15 (release
+1.1), with the testbench of release 1.0, which release 1.1 keeps. The SRAM
 figures rest on the kit's typical Liberty of the macro and are estimates. The
 specification limits idle standard-cell power to 15% and quarter-load power to
 40% of full load.
@@ -574,27 +589,29 @@ specification limits idle standard-cell power to 15% and quarter-load power to
      - Cells against full load
      - Total against full load
    * - full load
-     - 179.0
+     - 177.1
      - 4.5
-     - 183.4
+     - 181.6
      -
      -
    * - quarter load
-     - 63.7
+     - 63.6
      - 2.9
-     - 66.6
-     - 35.6% (limit 40%)
-     - 36.3% (limit 40%)
+     - 66.5
+     - 35.9% (limit 40%)
+     - 36.6% (limit 40%)
    * - idle
-     - 18.0
+     - 17.5
      - 2.4
-     - 20.4
-     - 10.0% (limit 15%)
-     - 11.1%
+     - 19.9
+     - 9.9% (limit 15%)
+     - 11.0%
 
-At full load one instance draws 183.4 mW, about 153 mA from 1.2 V, so the
-three instances draw about 0.55 W at the typical corner. The sign-off
-command's power check, with its own activity, counted 195.6 mW. Power at the
+At full load one instance draws 181.6 mW, about 151 mA from 1.2 V, so the
+three instances draw about 0.54 W at the typical corner. The sign-off
+command's power check, with its own activity, counted 193.9 mW. The clock
+network takes 65.7 mW of the full load (36%), as the design plan's Clocking
+section details. Power at the
 slow and fast corners was not measured. The activity comes from zero-delay
 simulation, so glitch power is left out.
 
@@ -659,8 +676,12 @@ header the commit and the run that made it.
 
 ``make handoff-check`` compares each level's Liberty views with its routed
 layout's own timing at the ports, at every corner: setup and hold at the
-inputs, clock to output and the clock's insertion. On run flow-9 (release 1.0,
-commit 08dcd5f) it passed on both levels.
+inputs, clock to output and the clock's insertion. On run flow-15 it passed on
+both levels, within 8 ps at every port of the tile and 23 ps at the top. Since
+every input's buffer now stands at its pin, the tile's inputs load their
+drivers with one gate, and the view's lumped pin loads agree with the layout.
+The top's views give ``scan_en`` and ``test_mode`` the arcs of any input,
+for the chip to constrain as sections Scan and Resets describe.
 
 The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast
 (1.32 V, −40 °C, with the SRAM's −55 °C Liberty). The SPEFs take the nominal
@@ -672,15 +693,13 @@ corner.
 Sign-off and what it left out
 =============================
 
-Run flow-9 (release 1.0, commit 08dcd5f) was built by ``make signoff`` from a
-clean checkout of that commit, which ran the sign-off command on the tile and
-then on the top, and the project's own scripts on both. Both levels gave
-SIGNOFF PASS, and every one of the project's own scripts passed. The sign-off
-command then ran again on the same layout with ``--release`` and gave SIGNOFF
-PASS on the tile (29 checks) and on the top (31 checks). Its ``record`` check
-compared each figure with the value that ``make signoff`` had just recorded
-for this layout. The design is signed off on flow-9, and the hand-off views
-are those of release 1.0.
+Run flow-15 was built by ``make signoff`` from a clean checkout, which ran the
+sign-off command on the tile and then on the top, and the project's own
+scripts on both. Both levels gave SIGNOFF PASS, and every one of the project's
+own scripts passed. The release run of release 1.1, on its own clean checkout,
+is recorded in the run record with its verdicts. Release 1.0 (commit 08dcd5f,
+run flow-9) stays signed off on its own layout, which its commit still
+builds.
 
 .. list-table::
    :header-rows: 1
@@ -697,7 +716,7 @@ are those of release 1.0.
      - setup and hold in modes ``func`` and ``shift`` at the slow and fast
        corners, with extracted parasitics and 5% OCV, port budgets, clocks
        and exceptions, and flat timing of the top with its tiles (setup
-       +0.317 ns, hold +0.091 ns)
+       +0.357 ns, hold +0.090 ns)
    * - Electrical
      - slew, capacitance and fanout
    * - Layout
@@ -712,10 +731,8 @@ are those of release 1.0.
 These were not checked, or only in part:
 
 - The kit's extra DRC rules are left out of the sign-off runs above 10,000
-  cells, the release included. Run alone, they passed on the tile with no
-  marker (layouts flow-7 and flow-9). At the top they did not finish on
-  flow-7 within sign-off's time-out, and passed with no marker on flow-9,
-  the release (run record, section on the kit's extra DRC rules).
+  cells, the releases included. They run alone on each release's GDS (run
+  record, sections on the kit's extra DRC rules and on release 1.1).
 - DRC and LVS of the top take the tiles and the SRAMs as black boxes, and
   DRC drops any marker inside them. The kit's SRAM draws Metal2 and NWell
   shapes 0.025 um inside its outline, so two SRAMs that touched broke M2.b
@@ -729,8 +746,11 @@ These were not checked, or only in part:
   section Supply and power grid.
 - Power and IR drop were analysed at the typical corner only. Glitch power is
   not modelled, and SRAM power is an estimate from the macro's typical Liberty.
-- The least hold slack at the fast corner is +0.070 ns in the tile and
-  +0.092 ns at the top, and +0.091 ns in flat timing.
+- The least hold slack at the fast corner is +0.067 ns in the tile and
+  +0.098 ns at the top, and +0.090 ns in flat timing.
+- The flow takes the paths from ``test_mode`` as false, since every mode holds
+  it. That rests on the chip switching it only while both resets are
+  asserted (section Scan), which no testbench checks.
 - Capture in test mode (``scan_en`` low, ``test_mode`` high) has no mode of
   its own. It differs from mode ``func`` only in the resets, which then come
   straight from the pins.

@@ -420,3 +420,250 @@ full load, standard cells / total      178.6 / 183.0 mW    179.0 / 183.4 mW
 idle / quarter, standard cells         10.1% / 35.8%       10.0% / 35.6%
 tile control mutants                   14 of 20            16 of 20
 =====================================  ==================  ==================
+
+Recovery on the frozen RTL: flow-10 to flow-15
+----------------------------------------------
+
+Release 1.0 carried cells that the constraints and the flow added without need. The RTL,
+function, outline, pins and port budgets stay as released, and so does the bench.
+``make repair-cells`` sorted the release's 12,972 repair cells at the top and 3,204 in a tile
+by the repair that placed them and the net that they serve (repair_1.0.txt).
+
+``scan_en``. The flow timed it as a 150 MHz input with the 3.3 ns of a port without a named
+budget, so its trees held 4,751 cells at the top and 791 in a tile, 2.87 and 1.52 times the
+least number that the fanout limit of 8 allows. It switches only in test, on an edge of the
+40 ns shift clock. The flow now times its transition with the 16 ns of a shift port, captured
+six ``clk`` periods later, and mode ``shift`` leaves it free, so that sign-off times the same
+transition at 40 ns. The first run with these constraints still kept most of the trees, since
+placement builds them before any repair. A hook before the first design repair now takes them
+out and builds a tree by halving the sinks (flow/scan_enable_tree.tcl): 1,659 buffers at the
+top and 523 in a tile, two above the floor. Without dont_touch on its buffers, the repair
+behind the clock tree took 402 of the top's tree out and buffered those nets again with 846
+cells. In mode ``shift`` the crossings' bound from ``clk`` to ``pclk`` had also caught
+``scan_en`` on its way to the 93 ``pclk`` flops of chain 4 (slack −13.5 ns in the flow); it now
+starts at the ``clk`` registers, since both clocks come from the tester's shift clock in that
+mode. A first try that gave this path a maximum delay of 40 ns broke the specification's
+longest maximum delay (6.666 ns) in sign-off's sdc check.
+
+``test_mode``. Left free in the flow, it was timed as a 150 MHz input through the reset
+bypass multiplexers to every reset pin and to the tiles' ``rst_n``, and missed by 1.0 ns,
+which the repair could not close but paid for. flow-10 to flow-13 held it at 0 in the flow, as
+mode ``func`` does. That left the bypass from ``rst_n``, which mode ``shift`` bounds to one core
+period from the pin, untimed in the flow, and flow-11's top missed that bound by 48 ps at the
+slow corner (``rst_n`` to ``gen_lane[1].u_lane.commit_side[2]``, 4 of 1,027 endpoints). The flow
+now leaves ``test_mode`` free again, so that both legs of each multiplexer are timed, and takes
+the paths from ``test_mode`` itself as false: every mode holds it, and the chip switches it
+only while both resets are asserted, when both inputs of each multiplexer are low.
+
+Tie cells. The flow's repair already shares the tie cells on flop reset pins, eight pins to
+a cell, which is the floor under the fanout limit. The SRAMs' 1,540 tied pins kept a cell
+each. A hook after the first design repair (flow/share_ties.tcl) groups neighbouring pins of
+the same value, up to eight within a 50 um span, onto one cell. In the first run the tree
+builder gave every pin its own cell again (1,288 added); the shared nets are now dont_touch,
+and the top holds about 1,700 tie cells against 2,990.
+
+Input buffers. Timing-driven placement had pulled the tiles' input buffers up to 1.6 mm from
+their pins (``smp_i[38]``: 1,654 um of port wire), so the parent drove that wire through the
+pin. A hook moves each input's buffer to its pin (flow/input_buffers.tcl) and keeps it there
+with dont_touch. Left at ``sg13g2_buf_1`` under dont_touch, the top's ``scan_in[6]`` buffer
+drove 0.18 pF with a 1.15 ns slew and missed setup by 1.1 ns at placement, so the buffers
+are now of strength 4 at least. The tile's Liberty then agrees with its layout within 4 ps at
+every port and corner, with no LOAD row (wfs_liberty_check.txt).
+
+Setup margin. The top's setup repair aimed 0.2 ns beyond the limit, from the time when the
+flow's parasitics were nominal. On flow-10's placement, a margin of 0.1 ns gave 1,170 repair
+and 765 hold cells fewer, and a routed setup slack of +0.461 ns against +0.378 ns in the
+flow's slow corner. flow-10 routed the top at 62.1%, flow-11 at 61.7%.
+
+flow-11 was the candidate for release 1.1. Two later trials changed the tile, and with it the
+tile's timing views, so the top's tree came out differently each time. flow-12 took
+``sg13g2_buf_1`` at the scan enable tree's leaves and ``sg13g2_buf_4`` above, in place of
+``_2`` and ``_8``, which cut the tile's cell area from 425,787 to 421,852 um² (69.1% to
+68.5%), while repair at global routing split more of the weaker leaves. Its top routed at
+61.9% with 2,301 hold cells. Its tile failed sign-off on one net: the tree builder had chosen
+inverter pairs for the tile's tree (996 cells against 706 buffers), and on the layout that
+followed, sign-off's extraction split the net ``g_lane[3].u_lane.sample_i0[6]`` in two, the
+driver with three loads and two flop inputs on their own (``parasitics``: 1 of 24,174 loaded
+nets with partial parasitics). Its LVS passed and the flow's own extraction joins the net
+whole, so the wire is connected; the same net routed again gave the same wire. flow-13 kept
+the tile's tree to buffers and took input buffers of strength 2. Its tile passed sign-off
+with 23,433 cells at 68.6% and an insertion of 1.525 ns at the slow corner, but its top's
+tree came out with 278 ps of skew, 3,150 hold cells and a flow setup slack of +0.139 ns on an
+SRAM read path. The settings of flow-11 therefore stand.
+
+flow-11 then failed sign-off at the top in mode ``shift`` (``test_mode`` above), and flow-14,
+with ``test_mode`` free again and the paths from it false, passed at both levels. Its pins,
+though, were not those of release 1.0. The pin placer places each pin within its interface's
+stretch of the edge for the shortest wires, and with the new netlist 145 of the top's 315
+signal pins had moved, the APB group by up to 170 um. The flow now places every signal pin of
+the top at its release 1.0 position, fixed, from a list that scripts/pin_positions.py writes
+from release 1.0's final DEF (flow/wfs_pin_positions.tcl). The tile's pins had not moved.
+flow-15, the layout of release 1.1, is flow-14 with the pins held: the top routes at 61.6%.
+
+Clock tree trials
+~~~~~~~~~~~~~~~~~
+
+``make clock-figures`` measured release 1.0's clock network at 68.0 of 183.5 mW (37%) at the
+typical corner and full load: 36.0 mW in tree buffers, 2.7 mW in clock gates and 29.2 mW in
+the registers' clock pins (clock_1.0.txt). The trials below changed one setting of the tree
+builder on a fixed placement. The tile's figures are from its own final layout at the slow
+corner, without derate, and a comparative clock power (the power report's clock group at the
+typical corner, estimated wires, 10% input activity). The top's are from the tree builder's
+report and the flow's final timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setting
+     - Outcome
+   * - tile
+     - builder's own (release 1.0)
+     - insertion 1.700 ns mean, skew 0.170 ns, clock group 4.78 mW
+   * - tile
+     - builder's own, with the flow of flow-10
+     - 1.637 ns, skew 0.157 ns, 4.60 mW (kept)
+   * - tile
+     - slew aim 0.15 ns at the registers
+     - 1.843 ns, skew 0.183 ns, 3.98 mW; leaves of ``sg13g2_buf_2`` and ``_4``
+   * - tile
+     - slew aim 0.12 ns
+     - 1.615 ns, skew 0.225 ns, 4.33 mW
+   * - tile
+     - slew aim 0.10 ns
+     - 1.792 ns, skew 0.166 ns, 4.50 mW
+   * - tile
+     - non-default rule on every level, trunks on Metal3 and Metal4
+     - 1.630 ns, skew 0.181 ns, 4.60 mW
+   * - top
+     - builder's own
+     - 2,189 buffers, setup +0.509 ns, 2,290 hold cells
+   * - top
+     - non-default rule on every level, trunks on Metal4 and Metal5
+     - 2,189 buffers, setup +0.516 ns, 2,225 hold cells, router DRC 0 (kept)
+   * - top
+     - slew aim 0.15 ns
+     - 2,651 buffers; no tap under the fanout limit left for the SRAM clock pins
+   * - top
+     - leaf buffers ``sg13g2_buf_4`` or ``_2``
+     - 2,739 or 3,178 leaves against 1,776, setup +0.159 or +0.108 ns behind the tree
+   * - top
+     - cluster diameter 100 or 150 um
+     - 3,150 or 2,310 leaves
+   * - top
+     - root buffer at the pin, tree built below it
+     - the builder treated only the nets named to it: gated branches unbuilt, 5.2 ns slew
+   * - top
+     - the top's own sinks behind a buffer of their own
+     - the builder built through it, latency 1.25 to 3.09 ns against 0.99 to 2.82 ns
+
+The tile's slew aim of 0.15 ns saved 17% of its clock group but lengthened its insertion by
+0.14 ns, which the top's registers must follow, and the other aims gave no steady gain. None
+of the trials shortened the top's insertion, which follows the tile's, so the builder's own
+clustering and sizing stay at both levels, with the non-default rule and upper layers on the
+top's trunks.
+
+Release 1.1
+-----------
+
+Release 1.1 is layout flow-15, recorded by ``make signoff`` with ``SIGNOFF_RECORD=1`` on a clean
+checkout of commit 70549ac (35 minutes at 8 jobs): SIGNOFF PASS on the tile (28 checks) and the
+top (30 checks), and every own script passed and failed on its spoiled input. It wrote
+signoff.csv. The kit's whole DRC rule set then passed on both levels with no marker
+(drc_full.txt). The release run on the release commit is in release_1.1.txt.
+
+.. code-block:: text
+
+   SIGNOFF PASS wfs_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS wfs: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The figures of both releases, each from its own build (clock_1.0.txt, clock_1.1.txt,
+repair_1.0.txt, repair_1.1.txt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.0 (flow-9)
+     - 1.1 (flow-15)
+   * - cells as placed, tile / top / in all
+     - 23,642 / 50,887 / 145,455
+     - 23,745 / 46,345 / 141,325
+   * - repair buffers, tile / top
+     - 2,991 / 10,485
+     - 2,536 / 5,342
+   * - scan enable tree, tile / top
+     - (in the repair buffers)
+     - 523 / 1,659
+   * - tie cells, tile / top
+     - 474 / 2,990
+     - 468 / 1,716
+   * - hold buffers and delay cells, tile / top
+     - 42 / 2,131
+     - 91 / 2,449
+   * - clock tree buffers, tile / top
+     - 692 / 2,248
+     - 706 / 2,142
+   * - other buffers and inverters, tile / top
+     - 1,582 / 2,919
+     - 1,588 / 3,115
+   * - standard-cell area, tile / top
+     - 423,773 / 1,121,321 um²
+     - 425,787 / 1,079,212 um²
+   * - utilization, tile / top
+     - 68.8% / 63.1%
+     - 69.1% / 61.6%
+   * - setup, sign-off, tile / top
+     - +0.758 / +0.277 ns
+     - +0.784 / +0.333 ns
+   * - hold, sign-off, tile / top
+     - +0.070 / +0.092 ns
+     - +0.067 / +0.098 ns
+   * - flat timing, setup / hold
+     - +0.317 / +0.091 ns
+     - +0.357 / +0.090 ns
+   * - clock insertion, top's registers, slow / typ / fast
+     - 2.615 / 1.637 / 1.080 ns
+     - 2.665 / 1.645 / 1.070 ns
+   * - clock insertion, a tile alone, slow
+     - 1.700 ns
+     - 1.637 ns
+   * - clock spread, all registers, slow / typ / fast
+     - 0.377 / 0.241 / 0.176 ns
+     - 0.423 / 0.259 / 0.171 ns
+   * - clock power, typ, and its share
+     - 68.0 mW, 37.0%
+     - 65.7 mW, 36.2%
+   * - full load, cells / total
+     - 179.0 / 183.4 mW
+     - 177.1 / 181.6 mW
+   * - quarter load, cells / total
+     - 63.7 / 66.6 mW (35.6% / 36.3%)
+     - 63.6 / 66.5 mW (35.9% / 36.6%)
+   * - idle, cells / total
+     - 18.0 / 20.4 mW (10.0% / 11.1%)
+     - 17.5 / 19.9 mW (9.9% / 11.0%)
+   * - static IR drop, tile / top
+     - 0.065% / 0.225%
+     - 0.064% / 0.226%
+
+The reasons where 1.1 is worse stand in the README. ``make scan-enable-figures`` (scan_enable.txt) times scan_en
+from its pin to every scan enable pin at the slow corner, in mode ``shift``:
+
+==========================  ================  ================
+Figure                      1.0 (flow-9)      1.1 (flow-15)
+==========================  ================  ================
+tile, tree buffers          none of its own   523
+tile, latest at a flop      1.778 ns          2.345 ns
+tile, latest at a gate      1.473 ns          2.368 ns
+top, tree buffers           none of its own   1,659
+top, latest at a flop       1.875 ns          3.141 ns
+top, latest at a gate       1.568 ns          3.059 ns
+==========================  ================  ================
+
+The tree built for the shift rate reaches its pins up to 1.3 ns later, inside the 24 ns that
+mode ``shift`` leaves it after the 16 ns port budget. On scan_en sit 791 repair cells in a tile
+and 4,751 at the top in release 1.0, against 523 + 214 and 1,659 + 536 tree and repair cells in
+release 1.1.
+
