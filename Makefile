@@ -245,3 +245,4 @@ include flow/handoff.mk
 include flow/integration.mk
 include flow/clock.mk
 include flow/repair.mk
+include flow/antenna.mk

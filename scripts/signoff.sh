@@ -87,6 +87,7 @@ own liberty handoff-check
 own cells cells
 own clock clock-figures
 own repair repair-cells
+own antenna_strict antenna-strict
 
 # each own check on its spoiled input, which it must fail
 own checks_bad checks-bad NETLIST_STAGE=final
@@ -97,6 +98,7 @@ own liberty_bad handoff-check-bad
 own lanes_bad lanes-bad
 own clock_bad clock-figures-bad
 own repair_bad repair-cells-bad
+own antenna_strict_bad antenna-strict-bad
 
 echo
 echo "Summary"
