@@ -667,3 +667,12 @@ mode ``shift`` leaves it after the 16 ns port budget. On scan_en sit 791 repair 
 and 4,751 at the top in release 1.0, against 523 + 214 and 1,659 + 536 tree and repair cells in
 release 1.1.
 
+
+Strict antenna check
+--------------------
+
+After the release, ``make antenna-strict`` ran the kit's antenna deck on release 1.1's merged
+top GDS (commit 8340f88, flow-15) with each diode counted only from the layer that joins it:
+no marker over the deck's 31 rules, in 22 minutes on one core (antenna_strict.txt). Its
+spoiled input, one gate whose diode only Metal3 joins, passes the kit's deck and fails the
+strict one on Ant.b_Metal2.
