@@ -31,7 +31,11 @@ test "$$(grep -c "^script_dir = '" $(2))" = 1
 endef
 
 # $(1): deck, $(2): GDS, $(3): top cell, $(4): report, $(5): log
-antenna_run = klayout -b -r $(1) -rd input=$(2) -rd topcell=$(3) -rd report=$(4) > $(5) 2>&1 || { tail -n 5 $(5); exit 1; }
+# The deck takes a relative report path from the GDS's folder, and KLayout
+# exits with 0 when it can't write the report, so the paths are absolute and
+# the summary stops on a missing report.
+antenna_run = klayout -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(4)) \
+  > $(5) 2>&1 || { tail -n 5 $(5); exit 1; }
 
 .PHONY: antenna-strict antenna-strict-bad
 antenna-strict: $(ANTENNA_GDS) scripts/antenna_summary.py
