@@ -545,7 +545,7 @@ byte addresses in ``paddr``, and bits 1:0 are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 31:16 0x5746, 15:8 LANES, 7:0 0x01 (0x57460401 at 4 lanes)
+     - 31:16 0x5746, 15:8 LANES, 7:0 ``REVISION`` (0x57460401 at 4 lanes)
    * - 0x0004
      - ``EPOCH_CFG``
      - RW
@@ -580,6 +580,13 @@ byte addresses in ``paddr``, and bits 1:0 are ignored.
      - RW
      - word a (0 to 255) of code bank b (0 to 2 · LANES − 1), bit j is chip
        32 · (a mod 128) + j of channel 2b + a / 128
+
+``REVISION`` (bits 7:0 of ``ID``) is the revision of the block. Release 1.2
+reads 0x01, as releases 1.0 and 1.1 did, and a later release that changes only
+metal layers gives it a new value. Each bit is driven by one cell of its own
+pair of tie cells, one tied high and one tied low, and the other cell of the
+pair stands unconnected next to it, so a metal change can swap the two cells
+of any bit.
 
 Reserved bits read as 0 and writes to them are ignored. The counters wrap. The
 code banks are not cleared by any reset, so their content is undefined after

@@ -60,6 +60,7 @@ module wfs_regs import wfs_pkg::*; (
   logic [LANES-1:0] lane_select;
   logic [LANES-1:0] lane_done;
   logic [31:0]      code_data;
+  logic [7:0]       revision;
 
   // address decode
   assign register_index = acc_address[4:2];
@@ -83,11 +84,18 @@ module wfs_regs import wfs_pkg::*; (
     end
   end
 
+  // revision, from tie cells that a metal change can swap
+  wfs_revision #(
+    .VALUE(8'h01)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // register read
   always_comb begin
     register_data = '0;
     case (register_index)
-      REG_ID: register_data = {16'h5746, 8'(LANES), 8'h01};
+      REG_ID: register_data = {16'h5746, 8'(LANES), revision};
       REG_EPOCH_CFG: register_data = {12'd0, cfg_shift, 4'd0, cfg_interval};
       REG_STATUS: register_data = {27'd0, active_half, synced, frame_loaded, frame_held, running};
       REG_STROBES: register_data = {16'd0, strobe_count};
