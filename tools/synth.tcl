@@ -31,6 +31,17 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -off
 
+# The revision's tie cells stay in pairs, the unread cell of each bit too, so
+# that a metal change can swap them. Their nets keep the RTL's names.
+if {$level eq "wfs"} {
+  set revision_cells [get_cells u_regs.u_revision.g_bit*]
+  if {[llength $revision_cells] != 16} {
+    error "[llength $revision_cells] tie cells of the revision, 16 expected"
+  }
+  set_dont_touch $revision_cells
+  set_dont_touch [get_nets u_regs.revision[*]]
+}
+
 read_sdc -read_dir /opt/signoff $::env(SDC)
 synthesize -effort high -stages $out/stages
 
