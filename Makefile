@@ -54,7 +54,7 @@ synth_inputs_wfs = $(RTL_wfs) tools/synth.tcl constraints/wfs_func.sdc constrain
 timing_inputs = constraints/$(1)_func.sdc constraints/$(1)_ports.sdc \
   $(if $(filter wfs,$(1)),$(TILE_VIEWS)/wfs_tile.lef $(TILE_VIEWS)/wfs_tile_slow.lib $(TILE_VIEWS)/wfs_tile_fast.lib)
 floorplan_inputs = build/$(1)/synth/$(1).v flow/$(1).mk flow/tracks.tcl flow/scan_replace.tcl flow/$(1)_pdn.tcl \
-  $(wildcard flow/$(1)_macros.tcl) $(timing_inputs)
+  $(wildcard flow/$(1)_macros.tcl) $(if $(filter wfs,$(1)),flow/revision_ties.tcl) $(timing_inputs)
 place_inputs = build/$(1)/floorplan.odb flow/$(1).mk flow/$(1)_pins.tcl $(wildcard flow/$(1)_pin_positions.tcl) \
   flow/$(1)_scan.tcl flow/scan_chains.tcl \
   flow/pre_resize.tcl flow/scan_enable_tree.tcl flow/input_buffers.tcl flow/share_ties.tcl $(timing_inputs)

@@ -97,12 +97,15 @@ foreach {master_name port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     }
   }
 
-  # tie cells left without a load
+  # tie cells left without a load, the held ones of the revision apart
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $master} {
       continue
     }
     set net [[$inst findITerm $port] getNet]
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     if {$net eq "NULL" || ![llength [loads_of $net]]} {
       odb::dbInst_destroy $inst
       if {$net ne "NULL"} {
@@ -116,4 +119,23 @@ foreach {master_name port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
 foreach net [lsort -unique $kept] {
   $net setDoNotTouch 1
 }
+# The unread cell of each revision bit stands beside the cell that drives the
+# bit, so that a metal change of the bit stays short.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(u_regs\.u_revision\.g_bit.*)\.u_(high|low)$} $name -> bit kind]} {
+    continue
+  }
+  set port [dict get {high L_HI low L_LO} $kind]
+  set net [[$inst findITerm $port] getNet]
+  if {$net ne "NULL" && [llength [loads_of $net]]} {
+    continue
+  }
+  set partner [$block findInst $bit.u_[dict get {high low low high} $kind]]
+  lassign [$partner getLocation] x y
+  $inst setLocation [expr {$x + [[$partner getMaster] getWidth]}] $y
+  $inst setOrient [$partner getOrient]
+  $inst setPlacementStatus PLACED
+}
+
 utl::info FLW 36 "Tie cells shared: $shared pins moved to a neighbour's cell, $removed cells removed."

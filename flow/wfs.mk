@@ -45,6 +45,7 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq
 export DIE_AREA = 0 0 3298.56 1655.64
 export CORE_AREA = 4.8 7.56 3293.76 1648.08
 export MAKE_TRACKS = $(ROOT)/flow/tracks.tcl
+export PRE_FLOORPLAN_TCL = $(ROOT)/flow/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/wfs_macros.tcl
 export MACRO_PLACE_HALO = 40 40
