@@ -64,15 +64,18 @@ export POST_RESIZE_TCL = $(ROOT)/flow/share_ties.tcl
 #
 # Leaf clusters keep to the kit's fanout limit of 8. The tree reaches each
 # tile's clock pin early by the insertion delay in the tile's timing view.
-# The SRAM clock pins leave the clock net while the tree is built and join
-# the tree one buffer above the leaf of their address registers after it.
+# The SRAM clock pins leave the clock net while the tree is built. After it,
+# each gets a buffer of its own and joins a branch early enough for hold at
+# its inputs (flow/wfs_post_cts.tcl), and the scan chains are ordered again
+# along the leaves (flow/scan_reorder.tcl).
 # Timing repair runs in the hook, once the constraints are read again
 # against the built tree. Setup repair aims 0.1 ns beyond the limit. It aimed
 # 0.2 ns beyond while the flow took nominal parasitics, which read 0.15 ns
 # better than sign-off's on the SRAM read paths. The flow now scales them as
 # sign-off does, and on the same placement the wider margin cost about 1,200
 # repair and 750 hold cells more, which put the top over its 62% (runs
-# flow-10 and flow-11). Hold into the SRAMs needs a margin of 0.1 ns.
+# flow-10 and flow-11). The hold margin of 0.1 ns is that of the SRAM
+# inputs, whose early clocks now meet it without hold cells.
 #
 # Every level of the tree above the leaves takes the builder's non-default
 # rule (double width and spacing), and global routing keeps those nets on

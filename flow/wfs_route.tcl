@@ -60,3 +60,26 @@ utl::info FLW 20 "Antenna diodes at the tiles' boundary: $::tile_antennas"
 global_connect
 detailed_placement
 check_placement
+
+# The scan_en tree's nets are dont_touch from here on. Repair at global
+# routing had split 89 to 322 of them although none broke a limit: their
+# slew was at most 0.38 ns against the kit's 2.5 ns, and each kept to the
+# fanout limit. The few nets that a tile's diode takes to nine loads stay
+# free, so that the repair mends their fanout.
+set held 0
+foreach net [$block getNets] {
+  if {![string match scan_en_tree_net_* [$net getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads <= 8} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 21 "scan_en tree nets held as they are: $held"
