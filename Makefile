@@ -56,7 +56,7 @@ timing_inputs = constraints/$(1)_func.sdc constraints/$(1)_ports.sdc \
 floorplan_inputs = build/$(1)/synth/$(1).v flow/$(1).mk flow/tracks.tcl flow/scan_replace.tcl flow/$(1)_pdn.tcl \
   $(wildcard flow/$(1)_macros.tcl) $(if $(filter wfs,$(1)),flow/revision_ties.tcl) $(timing_inputs)
 place_inputs = build/$(1)/floorplan.odb flow/$(1).mk flow/$(1)_pins.tcl $(wildcard flow/$(1)_pin_positions.tcl) \
-  flow/$(1)_scan.tcl flow/scan_chains.tcl \
+  flow/$(1)_scan.tcl flow/scan_chains.tcl flow/spare_cells.tcl \
   flow/pre_resize.tcl flow/scan_enable_tree.tcl flow/input_buffers.tcl flow/share_ties.tcl $(timing_inputs)
 cts_inputs = build/$(1)/placed.odb flow/$(1).mk flow/post_cts.tcl $(if $(filter wfs,$(1)),flow/scan_reorder.tcl) $(wildcard flow/$(1)_cts.tcl flow/$(1)_post_cts.tcl) \
   $(timing_inputs)
@@ -246,3 +246,4 @@ include flow/integration.mk
 include flow/clock.mk
 include flow/repair.mk
 include flow/antenna.mk
+include flow/spare.mk

@@ -25,4 +25,4 @@ foreach inst $cells {
     }
   }
 }
-utl::info FLW 40 "Revision: [llength $cells] tie cells held."
+utl::info FLW 50 "Revision: [llength $cells] tie cells held."

@@ -51,7 +51,7 @@ set next [dict create]
 set first [dict create]
 set shift_buffers {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [scan_source [$inst findITerm SCD]] kind source passed

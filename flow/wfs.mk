@@ -57,6 +57,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/wfs_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/wfs_scan.tcl
+# Spare cells for metal fixes, placed with the scan hook: a cluster in each
+# 360 um grid cell of the free core and in each 240 um one of the control
+# column, where most control fixes land. No cell may stand farther than the
+# reach from a cluster, the wire that the slowest spare gate drives in 1 ns
+# at the slow corner.
+export SPARE_CELLS = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 \
+  sg13g2_mux2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_sdfrbpq_1
+export SPARE_PITCH = 360 360
+export SPARE_DENSE = 0 0 716.64 1640.52 240 240
+export SPARE_CLOCK = clk
+export SPARE_REACH = 380
 export PRE_RESIZE_TCL = $(ROOT)/flow/pre_resize.tcl
 export POST_RESIZE_TCL = $(ROOT)/flow/share_ties.tcl
 

@@ -10,3 +10,4 @@ stitch_scan_chains {
   {clk scan_in[3] scan_out[3]}
   {pclk scan_in[4] scan_out[4]}
 } 30000 1
+source [file join [file dirname [info script]] spare_cells.tcl]

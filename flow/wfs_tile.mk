@@ -42,6 +42,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/wfs_tile_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/wfs_tile_scan.tcl
+# Spare cells for metal fixes, placed with the scan hook, two rows of five
+# clusters, with more XOR and AOI cells for the datapath
+export SPARE_CELLS = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+  sg13g2_a22oi_1 sg13g2_xor2_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_inv_1 sg13g2_inv_1 \
+  sg13g2_buf_1 sg13g2_sdfrbpq_1
+export SPARE_PITCH = 320 193
+export SPARE_CLOCK = clk
+export SPARE_REACH = 380
 export PRE_RESIZE_TCL = $(ROOT)/flow/pre_resize.tcl
 export POST_RESIZE_TCL = $(ROOT)/flow/share_ties.tcl
 

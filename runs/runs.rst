@@ -676,3 +676,74 @@ top GDS (commit 8340f88, flow-15) with each diode counted only from the layer th
 no marker over the deck's 31 rules, in 22 minutes on one core (antenna_strict.txt). Its
 spoiled input, one gate whose diode only Metal3 joins, passes the kit's deck and fails the
 strict one on Ant.b_Metal2.
+
+
+Spare cells: trials spare-1 and spare-2
+---------------------------------------
+
+Both trials add clusters of spare cells to both levels after the first global placement, on the
+working tree after commit e6cfba3 (the plan's section Spare cells). The first placement of the
+top with them tied the spare flops' reset pins to a net of 15 flops: the reset's buffer tree
+from synthesis holds inverter pairs, and the step traced back through buffers alone. It now
+traces through both, to the farthest net of the same polarity, and finds the core reset behind
+its bypass multiplexer (975 flops).
+
+Trial spare-1 routed both levels, but ``make spare-distance`` failed at the top: an
+``elem_`` port buffer at the south end of the strip east of the tiles stood 613.2 um from its
+nearest cluster. The step had taken the soft blockages that the macro placement leaves at both
+ends of that strip for obstacles, so the strip's clusters stood only in its middle. Soft
+blockages no longer count, and trial spare-2 gives the strip five clusters without a flop (the
+strip is narrower than the flop). Its top then holds 39 clusters (6,263.3 um²) against 36
+(5,947.6 um²). Trial spare-1 routed the top at 62.1%, trial spare-2 at 61.8%. The difference
+between the two is mostly hold cells (2,558 against 1,980), not spares.
+
+Trial spare-2 against release 1.1, with the excerpts in spare_2.txt:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.1 (flow-15)
+     - spare-2
+   * - spare cells, tile / top
+     - none
+     - 180 / 502 (2,231.7 / 6,263.3 um²)
+   * - standard-cell area, tile / top
+     - 425,787 / 1,079,212 um²
+     - 430,688 / 1,085,621 um²
+   * - utilization, tile / top
+     - 69.1% / 61.6%
+     - 69.9% / 61.8%
+   * - clock tree buffers, tile / top
+     - 706 / 2,142
+     - 760 / 2,178
+   * - hold buffers and delay cells, tile / top
+     - 91 / 2,449
+     - 107 / 1,980
+   * - setup, sign-off, tile / top
+     - +0.784 / +0.333 ns
+     - +0.749 / +0.508 ns
+   * - hold, sign-off, tile / top
+     - +0.067 / +0.098 ns
+     - +0.076 / +0.071 ns
+   * - largest distance to a cluster, tile / top
+     -
+     - 256.9 / 341.9 um
+
+Both levels routed with no router violation, and the flow check, the floorplan check on the
+final layouts, the scan shift through all 13 chains of the placed netlists and the equivalence
+of both routed netlists with the RTL passed. Every spare cell stood where it was placed, at its
+own size, after the tree, after routing and in the final layout, and every spare flop hung on a
+leaf of the ``clk`` tree and on the core reset's tree (``rst_n`` in a tile).
+
+The whole sign-off command passed on the tile (SIGNOFF PASS, 29 checks). At the top 30 checks
+passed and ``record`` failed, because two figures left the tolerance of release 1.1's record:
+setup slack +0.508 ns against +0.333 ns, and 2,927 excepted endpoints against 2,859. The 68 new
+endpoints are two for each of the 34 spare flops, whose reset pins sit behind the bypass
+multiplexer whose paths from ``test_mode`` are false; we did not trace them one by one. The
+record is the release's, so this stands until the next release is recorded. Sign-off's power figure rose from 35.63 to
+36.29 mW in the tile and from 193.89 to 197.57 mW at the top. ``make power``, flat timing and
+the strict antenna check were not run on these layouts, and the revision cells ran only on a
+scratch copy of the top's placement with 16 tie cells added by hand, since the RTL does not hold
+them yet.

@@ -14,6 +14,10 @@ KINDS = [
 # standard cells by kind: cell type first, then the instance name that the
 # flow's steps give
 def kind_of(name, master):
+    if name.startswith("spare_"):
+        return "spare cells"
+    if "u_revision" in name and master.startswith("sg13g2_tie"):
+        return "revision cells"
     if re.match(r"sg13g2_(s?dfr|sdf)", master):
         return "flops"
     if "lgcp" in master:

@@ -363,7 +363,11 @@ def check_chains(level, design, masters, failures):
                         reached.append(following)
         return reached
 
-    flops = [n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")]
+    # Spare flops stay out of the chains, whose lengths are part of the
+    # interface, and are counted apart.
+    flops = [n for n, c in components.items() if c["master"].startswith("sg13g2_sdf") and not n.startswith("spare_")]
+    spares = [n for n, c in components.items() if c["master"].startswith("sg13g2_sdf") and n.startswith("spare_")]
+    print("      %d scan flops, %d spare flops outside the chains" % (len(flops), len(spares)))
     clocks = {n: clock_of(n) for n in flops}
     found = {}
     chained = set()

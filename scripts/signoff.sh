@@ -88,6 +88,7 @@ own cells cells
 own clock clock-figures
 own repair repair-cells
 own antenna_strict antenna-strict
+own spare_distance spare-distance
 
 # each own check on its spoiled input, which it must fail
 own checks_bad checks-bad NETLIST_STAGE=final
@@ -99,6 +100,7 @@ own lanes_bad lanes-bad
 own clock_bad clock-figures-bad
 own repair_bad repair-cells-bad
 own antenna_strict_bad antenna-strict-bad
+own spare_distance_bad spare-distance-bad
 
 echo
 echo "Summary"
