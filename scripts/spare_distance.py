@@ -6,6 +6,7 @@ import sys
 
 SET_APART = re.compile(r"sg13g2_(fill|decap|tap|antenna)")
 SPARE = re.compile(r"spare_(\d+)_")
+REVISION = re.compile(r"(.*u_revision\.g_bit\\?\[(\d+)\\?\])\.u_(high|low)$")
 
 
 def cell_sizes(path):
@@ -54,10 +55,14 @@ def centre(sizes, master, x, y, orient):
 def measure(level, path, sizes):
     boxes = {}
     cells = []
+    revision = {}
     for name, master, x, y, orient in components(path):
         if master not in sizes or SET_APART.match(master):
             continue
         cx, cy = centre(sizes, master, x, y, orient)
+        bit = REVISION.match(name)
+        if bit:
+            revision.setdefault(int(bit.group(2)), {})[bit.group(3)] = (cx, cy)
         spare = SPARE.match(name)
         if spare:
             width, height = sizes[master]
@@ -76,7 +81,7 @@ def measure(level, path, sizes):
     distances.sort()
     largest = distances[-1]
     percentile = distances[min(len(distances) - 1, int(0.95 * len(distances)))][0]
-    return len(cells), len(clusters), largest, percentile
+    return len(cells), len(clusters), largest, percentile, revision
 
 
 def main():
@@ -84,6 +89,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' sizes")
     parser.add_argument("--reach", type=float, required=True,
                         help="largest distance allowed from a cell to its nearest cluster, in um")
+    parser.add_argument("--revision", action="append", default=[],
+                        help="level whose eight revision bits each need a tie-high and a tie-low")
     parser.add_argument("layouts", nargs="+", help="LEVEL=DEF of each layout")
     args = parser.parse_args()
 
@@ -93,7 +100,7 @@ def main():
     failed = False
     for item in args.layouts:
         level, _, path = item.partition("=")
-        count, clusters, largest, percentile = measure(level, path, sizes)
+        count, clusters, largest, percentile, revision = measure(level, path, sizes)
         distance, name, x, y = largest
         print(f"{level}: {count} cells, {clusters} spare clusters, Manhattan distance to the nearest cluster:")
         print(f"  largest          {distance:7.1f} um ({name} at {x:.1f}, {y:.1f} um)")
@@ -103,6 +110,16 @@ def main():
             failed = True
         else:
             print(f"PASS  {level}: largest distance {distance:.1f} um, within the reach of {args.reach:.0f} um")
+        if level in args.revision:
+            pairs = {bit: cells for bit, cells in revision.items() if set(cells) == {"high", "low"}}
+            if sorted(pairs) != list(range(8)):
+                print(f"FAIL  {level}: revision bits with both tie cells: {sorted(pairs)}, 0 to 7 expected")
+                failed = True
+                continue
+            apart = max(abs(c["high"][0] - c["low"][0]) + abs(c["high"][1] - c["low"][1]) for c in pairs.values())
+            verdict = "PASS" if apart <= args.reach else "FAIL"
+            failed |= verdict == "FAIL"
+            print(f"{verdict}  {level}: 8 revision bits with a tie-high and a tie-low each, at most {apart:.1f} um apart")
     sys.exit(1 if failed else 0)
 
 
