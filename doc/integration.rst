@@ -690,6 +690,31 @@ the fast corner, as sign-off reads it. Resistance stays nominal at every
 corner.
 
 
+Metal-only fixes and the revision
+=================================
+
+A fix found once the chip's base layers are taped out is made in metal only,
+on spare cells that every level carries from release 1.2 on (the plan's
+sections Spare cells and ECO procedure). A tile holds 10 clusters and the top
+39, denser in the control column, and no standard cell stands more than
+380 um from a cluster. The fix changes only metal and via layers. Cells,
+fill, pins and the outline stay where they are, so the base masks of the
+chip stay valid.
+
+The chip places the block three times, and each block holds the same tile
+cell four times. A fix inside the tile is made once, on the tile's routed
+database, and its new GDS and views serve all twelve tile copies. The top is
+then merged again with the new tile, its own metal changed where the fix
+reaches it, and the one new ``wfs`` cell serves the block's three copies. The
+chip takes the new GDS and views of ``wfs`` (``make handoff`` on the fixed
+layout), times them again, and changes the metal masks alone.
+
+Each metal-only release also raises the revision, bits 7:0 of ``ID``, by
+moving each changed bit from its tie-low to its tie-high cell or back.
+Release 1.2 reads 0x01 (``ID`` = 0x57460401), as releases 1.0 and 1.1 did, so
+software that must know whether a fix is in reads the revision, not the
+release's name.
+
 Sign-off and what it left out
 =============================
 

@@ -747,3 +747,73 @@ record is the release's, so this stands until the next release is recorded. Sign
 the strict antenna check were not run on these layouts, and the revision cells ran only on a
 scratch copy of the top's placement with 16 tie cells added by hand, since the RTL does not hold
 them yet.
+
+Hold cells at the top: trials hold-1 to hold-7
+----------------------------------------------
+
+Release 1.1 routed the top at 61.6%, and spare cells still had to fit under
+the specification's 62%. The trials ran on release 1.1's flow (commit e6cfba3) without spares. The largest share that the flow adds is the top's
+2,390 hold cells (26,824 um²). We sorted them by the endpoints behind each
+cell on the rebuilt release layout: 1,204 cells (17,001 um²) stood on SRAM
+inputs, 665 on scan shift paths, 211 on the element outputs, 88 behind input
+ports and 222 on functional paths.
+
+No SRAM had found the leaf of its address register, because those registers
+sit behind clock gates, so every SRAM clock pin had taken the nearest leaf
+tap. Its clock then arrived with its registers or after them, with a slew of
+0.34 ns at the fast corner, which raises the SRAM's hold time to 0.54 ns.
+Without hold cells the inputs missed hold by 0.16 to 0.93 ns, while they had
+4.7 to 6.6 ns of setup. For example, behind the tree:
+
+.. code-block:: text
+
+   0.130    1.296 ^ u_coef_buffer.g_single.u_half0_high.u_macro/A_CLK
+   0.540    1.831   library hold time
+           -0.514   slack (VIOLATED)
+
+Run hold-1 gave each SRAM clock pin a buffer of its own on the nearest branch
+that clocks it early enough. Run hold-2 added the scan chains' order along
+the leaves (see Scan). Run hold-3 kept the scan_en tree's nets as they were
+from global routing on. There the repair had added 89 buffers to them (322 in
+release 1.1) while the only limit that any of them broke was the fanout of
+the few nets that carry a tile's diode. Run hold-3 then showed the top's mean
+insertion at 3.067 ns at the slow corner against 2.665 ns, because the wires
+to the SRAMs' buffers loaded the trunks. A buffer at each tap took it back to
+2.772 ns with ``sg13g2_buf_16`` (hold-6) and to 2.719 ns with ``sg13g2_buf_4``
+(hold-7, kept). Run hold-4 also held the scan_en nets behind the tree, and
+hold-5 took the hold margin before routing to 0.05 ns. Neither saved area.
+
+=========================  ===========  =========  =========  =========  ==========
+Figure                     flow-15      hold-1     hold-2     hold-3     hold-7
+=========================  ===========  =========  =========  =========  ==========
+hold cells, top            2,390        1,108      563        566        636
+hold cell area (um²)       26,824       10,348     5,893      5,930      5,692
+on SRAM inputs             1,204        0          0          0          0
+on scan shift paths        665          637        134        129        126
+standard-cell area (um²)   1,079,212    1,064,387  1,058,648  1,057,949  1,062,834
+utilization, routed        61.6%        61.1%      60.9%      60.9%      61.0%
+flow setup, routed         +0.357 ns    +0.590 ns  +0.697 ns  +0.697 ns  +0.496 ns
+flow hold, routed          +0.104 ns    +0.106 ns  +0.114 ns  +0.118 ns  +0.108 ns
+sign-off setup             +0.333 ns    not run    +0.708 ns  not run    +0.467 ns
+sign-off hold              +0.098 ns    not run    +0.102 ns  not run    +0.102 ns
+flat setup / hold          +0.357 /     not run    +0.717 /   not run    +0.504 /
+                           +0.090 ns               +0.090 ns             +0.090 ns
+mean insertion, slow       2.665 ns     not run    3.067 ns   3.067 ns   2.719 ns
+=========================  ===========  =========  =========  =========  ==========
+
+Run hold-4 came to 556 hold cells and 1,060,103 um², hold-5 to 603 and
+1,058,247 um², and hold-6 to 590 and 1,061,876 um².
+
+On hold-7 sign-off's timing group passed (setup, hold, electrical,
+parasitics, corners, constraints, exceptions, clocks, sdc), as did its
+crossings, flat timing, the scan shift test (13 of 13 chains), the flow check
+(no router violation) and the equivalence check of the routed netlist. The
+rest of sign-off was not run. Between hold-3 and hold-7 the hold cells hardly
+changed, and the cell area moved by the repair behind the tree, which pushes
+setup well past its 0.1 ns aim once the SRAM read paths no longer bind
+(+0.413 ns behind the tree against +0.076 ns). The repair cells other than
+hold cells take 48,005 um² against 44,184 um² in release 1.1, and we have not
+traced that further.
+The spread of the registers' clock arrivals grew from 0.239 to 0.251 ns. The
+tile is unchanged. Its 91 hold cells stand behind its input ports (90) and
+on one shift path, so the chain order gains nothing there.
