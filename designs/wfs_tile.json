@@ -31,6 +31,7 @@
       "rtl/wfs_lane_channel.sv",
       "rtl/wfs_regs.sv",
       "rtl/wfs_reset_sync.sv",
+      "rtl/wfs_revision.sv",
       "rtl/wfs_sequencer.sv",
       "rtl/wfs_sine_rom.sv",
       "rtl/wfs_spine.sv",
