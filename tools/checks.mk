@@ -12,6 +12,9 @@ check_models = -v $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v -v $(SRAM_DIR)/verilo
   -v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 check_sim = timeout 1200 $(simulate) --timescale 1ns/1ps -D FUNCTIONAL -nospecify --threads $(THREADS) $(check_models)
 
+# testbench top $(1) on sources $(2)
+check_bench = $(check_sim) $(2) --top $(1)
+
 # Command $(1) passes on exit 0 with the line $(3) in its log $(2), so that
 # a run that stops before its verdict fails.
 run_check = mkdir -p $(CHECKS) && echo "log: $(2)" && \
