@@ -42,11 +42,11 @@ puts $out "mode $mode"
 puts $out "corner $corner"
 puts $out "tiles [llength $tiles]"
 
-with_output_to_variable annotation {report_parasitic_annotation}
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+source [file join [file dirname [info script]] annotation.tcl]
+lassign [driver_annotation] unannotated partial open
 puts $out "unannotated_drivers $unannotated"
 puts $out "partially_annotated_drivers $partial"
+puts $out "drivers_without_load $open"
 
 foreach side {max min} check {setup hold} {
   puts $out "${check}_wns [format %.3f [sta::worst_slack -$side]]"

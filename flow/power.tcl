@@ -23,10 +23,16 @@ foreach tile [get_cells -filter "ref_name == wfs_tile" *] {
   read_spef -path [get_name $tile] $::env(SPEF_TILE)
 }
 
+source [file join [file dirname [info script]] annotation.tcl]
 read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
 
 # annotation, then power of every cell and of the SRAMs alone
-report_parasitic_annotation > $report.parasitics
+lassign [driver_annotation] unannotated partial open
+set file [open $report.parasitics w]
+puts $file "Found $unannotated unannotated drivers."
+puts $file "Found $partial partially unannotated drivers."
+puts $file "Found $open drivers without a load."
+close $file
 report_activity_annotation > $report.activity
 report_power -format json -digits 6 > $report.json
 set srams [get_cells -hierarchical -filter "ref_name == $::env(SRAM)"]

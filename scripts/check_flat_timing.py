@@ -13,13 +13,13 @@ import sys
 NUMBER = r"-?\d+(?:\.\d+)?"
 LINES = [
     (r"(mode|corner) (\w+)", "word"),
-    (r"(tiles|unannotated_drivers|partially_annotated_drivers|setup_failing_endpoints|hold_failing_endpoints) (\d+)", "int"),
+    (r"(tiles|unannotated_drivers|partially_annotated_drivers|drivers_without_load|setup_failing_endpoints|hold_failing_endpoints) (\d+)", "int"),
     (r"(setup_wns|setup_tns|hold_wns|hold_tns) (%s)" % NUMBER, "float"),
     (r"((?:into|out_of)_tiles_(?:setup|hold)_wns) (%s|none)" % NUMBER, "slack"),
     (r"arrival (\S+) (\S+) registers (\d+)(?: min (%s) mean (%s) max (%s))?" % (NUMBER, NUMBER, NUMBER), "arrival"),
     (r"(finished)", "finished"),
 ]
-REQUIRED = ["mode", "corner", "tiles", "unannotated_drivers", "partially_annotated_drivers",
+REQUIRED = ["mode", "corner", "tiles", "unannotated_drivers", "partially_annotated_drivers", "drivers_without_load",
             "setup_wns", "setup_tns", "setup_failing_endpoints", "hold_wns", "hold_tns", "hold_failing_endpoints",
             "into_tiles_setup_wns", "out_of_tiles_setup_wns", "into_tiles_hold_wns", "out_of_tiles_hold_wns"]
 

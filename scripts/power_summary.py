@@ -103,6 +103,8 @@ def analysis(directory, run):
     """Standard-cell and total power in W, and the pins with activity read."""
     prefix = os.path.join(directory, f"{run}_power")
     for line in read_lines(prefix + ".parasitics"):
+        if re.fullmatch(r"Found \d+ drivers without a load\.", line.strip()):
+            continue
         match = re.fullmatch(r"Found (\d+) (partially )?unannotated drivers\.", line.strip())
         if not match:
             raise CheckError(f"{prefix}.parasitics: unparsed line {line!r}")
