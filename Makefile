@@ -247,3 +247,5 @@ include flow/clock.mk
 include flow/repair.mk
 include flow/antenna.mk
 include flow/spare.mk
+include flow/eco.mk
+include eco/trial/test.mk
