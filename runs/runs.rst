@@ -817,3 +817,32 @@ traced that further.
 The spread of the registers' clock arrivals grew from 0.239 to 0.251 ns. The
 tile is unchanged. Its 91 hold cells stand behind its input ports (90) and
 on one shift path, so the chain order gains nothing there.
+
+Trial metal-only ECO on release 1.2
+-----------------------------------
+
+``make eco-trial`` took release 1.2's routed top (run flow-16) and made, in metal only, the change
+of ``eco/trial/rtl.patch``: the revision reads 0x02, and ``STATUS`` bit 5, ``UNDERRUN_SEEN``, is
+set by the first underrun after reset and held until reset. The change is mapped in
+``eco/trial/changes.tcl`` onto spare cluster 21, the nearest to both the sequencer's underrun
+gate (128 um) and the register read logic (103 um): its flop holds the flag, its MUX2 feeds the
+flop its own output once set, and its AOI21 and an inverter OR the flag, under the ``STATUS``
+decode, into bit 5 of the other registers ahead of the read gate. Bits 0 and 1 of the revision
+move to their other tie cells. The stage moved 17 pins and rerouted 14 nets, with no cell added,
+removed, moved or resized, no router DRC and no antenna fault, in 9 s (1 min 8 s with the
+patched synthesis and the GDS merge). Setup and hold stayed at +0.296 and +0.114 ns in the flow
+and at +0.306 and +0.094 ns at sign-off. The new read path has +1.612 ns of setup, the path from
+the flag +0.302 ns, and the flag's hold loop +0.215 ns of hold.
+
+The trial's own configuration (``signoff/wfs_eco_trial.toml``) ran group by group, each in its
+own folder. The logic group passed, with ``frozen`` at 11 of 11 against release 1.2's final DEF
+and equivalence proved against the patched RTL's netlist. Timing, DRC and LVS passed. In the
+layout group placement, grid, antenna, routing and macros passed, and power and IR drop could
+not run: both take the locked bench's workload, which fails on the trial's netlist at the
+``ID`` read. That failure is the proof that the bench sees the change. On the trial RTL every
+one of its ten runs fails at an ``ID`` read (0x57460402 against 0x57460401). The directed test
+of the new bit (``make eco-trial-test``, 277 checks) passes on the trial RTL and fails on the
+released RTL at the ``ID`` and ``UNDERRUN_SEEN`` checks alone. The lines are in eco_trial.txt.
+``frozen`` counts two cells as removed, although placement and base layers show no change. They
+are most likely the two revision ties that the change leaves without any net; the report does not
+name them.
