@@ -40,12 +40,10 @@ proc read_flat_design {corner} {
 }
 
 # Every driver must have its wires, or the figures would leave them out.
+source [file join [file dirname [info script]] annotation.tcl]
 proc check_annotation {} {
-  with_output_to_variable text {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
-    error "no count of unannotated drivers in the annotation report"
-  }
-  if {$count != 0} {
-    error "$count drivers have no parasitics"
+  lassign [driver_annotation] unannotated partial open
+  if {$unannotated != 0 || $partial != 0} {
+    error "$unannotated drivers have no parasitics and $partial only part of them"
   }
 }

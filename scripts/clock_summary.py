@@ -17,6 +17,9 @@ NUMBER = r"-?[0-9.]+(?:e[-+]?[0-9]+)?"
 # ranges outside which a figure is taken for a misreading
 INSERTION_NS = (0.05, 5.0)
 SKEW_NS = 1.5
+# The SRAMs join the tree at the level that gives hold at their inputs, so
+# their clocks spread over most of the insertion on purpose.
+SRAM_SKEW_NS = INSERTION_NS[1]
 CELL_AREA_UM2 = (1.0, 200.0)
 CHIP_POWER_W = (0.01, 2.0)
 ANNOTATED_MIN = 0.99
@@ -70,7 +73,8 @@ def insertion(figures, clock, group, kind):
     if len(found) != 1:
         raise SummaryError(f"{figures['name']}: {len(found)} insertion lines of {clock} {group} {kind}, 1 expected")
     count, low, mean, high, skew = int(found[0][3]), *map(float, found[0][4:])
-    if not (INSERTION_NS[0] <= low <= mean <= high <= INSERTION_NS[1]) or not 0 <= skew <= SKEW_NS or count < 1:
+    bound = SRAM_SKEW_NS if kind == "srams" else SKEW_NS
+    if not (INSERTION_NS[0] <= low <= mean <= high <= INSERTION_NS[1]) or not 0 <= skew <= bound or count < 1:
         raise SummaryError(f"{figures['name']}: insertion of {clock} {group} {kind} out of range: {found[0][3:]}")
     return count, low, mean, high, skew
 
