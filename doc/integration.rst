@@ -13,9 +13,9 @@ one supply domain.
 
 The ports and registers are specified in the Winnipeg-WFS interface
 specification, and the floorplan, clocking and budgets are derived in the
-Winnipeg-WFS design plan. Figures are from run flow-15, the layout of release
-1.1, that ``make signoff`` built from a clean checkout, unless a row says
-otherwise. Release 1.1 keeps the outline, pins and port budgets of release 1.0. The sign-off command and the
+Winnipeg-WFS design plan. Figures are from run flow-16, the layout of release
+1.2, unless a row says otherwise. Releases 1.1 and 1.2 keep the outline, pins
+and port budgets of release 1.0. The sign-off command and the
 project's own checks give most of them. The rest (pin positions, clock
 insertion, port slacks, scan chain lengths and the IR drop for each way of
 feeding the supply) come from ``make integration-figures`` on the same build,
@@ -216,11 +216,11 @@ The sign-off command feeds each level's supply pins along their whole length,
 which the chip can't do for the top, so we also analysed the top with the pins
 fed only where the chip can reach them. Our analysis runs at the typical
 corner with the full-load activity of the power check (section Power) and
-counts 181.6 mW in all, as the power check does. Each tile draws the 33.5 to
-33.8 mW that the same run gives it, the top's own cells 42.6 mW and the SRAMs
-4.5 mW. The sign-off command's own power check counted 193.9 mW for the top,
-with each tile at the 35.6 mW of its own run. All figures are from run
-flow-15.
+counts 186.8 mW in all, as the power check does. Each tile draws the 34.2 to
+34.4 mW that the same run gives it, the top's own cells 45.0 mW and the SRAMs
+4.4 mW. The sign-off command's own power check counted 199.1 mW for the top,
+with each tile at the 36.3 mW of its own run. All figures are from run
+flow-16.
 
 .. list-table::
    :header-rows: 1
@@ -233,36 +233,36 @@ flow-15.
      - Worse rail
    * - tile pins along their length
      - sign-off, tile
-     - 0.064%
-     - 0.058%
-     - 0.064%
+     - 0.072%
+     - 0.053%
+     - 0.072%
    * - top pins along their length
      - sign-off, top
-     - 0.226%
-     - 0.203%
-     - 0.226%
+     - 0.230%
+     - 0.207%
+     - 0.230%
    * - top pins along their length
      - ours
-     - 0.22%
-     - 0.34%
-     - 0.34%
+     - 0.25%
+     - 0.21%
+     - 0.25%
    * - top straps at both ends
      - ours
-     - 0.73%
-     - 0.82%
-     - 0.82%
+     - 0.75%
+     - 0.74%
+     - 0.75%
    * - top straps at the west end only
      - ours
-     - 2.54%
-     - 2.48%
-     - 2.54%
+     - 2.61%
+     - 2.55%
+     - 2.61%
 
-With the pins fed along their length our analysis gives more than sign-off
-(0.34% against 0.226%), since the two model the sources and the activity
-differently. The two rows below it come from the same analysis, so they
-compare with 0.34%. With both ends of every strap fed, the top takes 0.82%,
-within its 1.5%, and the block as a whole about 0.88% of its 3%. Fed from the
-west end alone, the top would take 2.54%, well over its share, so the chip
+With the pins fed along their length our analysis gives a little more than
+sign-off (0.25% against 0.230%), since the two model the sources and the
+activity differently. The two rows below it come from the same analysis, so
+they compare with 0.25%. With both ends of every strap fed, the top takes 0.75%,
+within its 1.5%, and the block as a whole about 0.82% of its 3%. Fed from the
+west end alone, the top would take 2.61%, well over its share, so the chip
 must feed both ends.
 
 
@@ -286,21 +286,23 @@ Clocks
 ======
 
 ``clk`` enters at the west edge (479.22 um) and drives one ``sg13g2_buf_8``,
-the root of the tree, about 623 um east of the pin. The pin loads 97 fF at the
-slow corner, 89 fF of it wire. ``pclk`` enters among the APB pins
-(1,074.78 um), drives one ``sg13g2_buf_16`` about 765 um east of the pin and
-loads 120 fF. The block was timed with an ``sg13g2_buf_8`` driving each clock
+the root of the tree, about 777 um east of the pin. The pin loads 118 fF at the
+slow corner, 109 fF of it wire. ``pclk`` enters among the APB pins
+(1,074.78 um), drives one ``sg13g2_buf_2`` and one clock gate about 640 um
+east of the pin and loads 100 fF. The block was timed with an ``sg13g2_buf_8`` driving each clock
 pin, which gives a 100 ps transition at the ``clk`` root buffer at the slow
 corner. The tree runs a trunk east along the middle of the core, on Metal4
 and Metal5 with double width and spacing, and reaches each tile's clock pin
 early by the tile's own insertion delay. Each
-SRAM clock pin hangs one buffer above the leaf of its address register, so the
-SRAMs are clocked a little before the registers around them. The ``pclk`` tree
+SRAM clock pin has a buffer of its own on the branch that clocks it early
+enough for hold at its inputs, so most SRAMs are clocked well before the
+registers around them (1.045 to 2.652 ns at the slow corner, against the
+registers' mean of 2.499 ns). The ``pclk`` tree
 stays in the control column near the west edge.
 
 The table gives the insertion delay from the pin to the clock pins of the
-registers, without OCV derate. The top holds 11,216 registers on ``clk`` and
-93 on ``pclk``, and each tile 3,547. The spread is the latest register less the
+registers, without OCV derate. The top holds 11,250 registers on ``clk`` (34
+of them spare flops) and 93 on ``pclk``, and each tile 3,557 (10 spare). The spread is the latest register less the
 earliest, over the top's and the tiles' registers together.
 
 .. list-table::
@@ -314,29 +316,29 @@ earliest, over the top's and the tiles' registers together.
      - Spread (ns)
      - ``pclk`` registers, min, mean, max (ns)
    * - slow, 1.08 V, 125 °C
-     - 2.528, 2.665, 2.767
-     - 2.344, 2.440 to 2.481, 2.543
-     - 2.409 to 2.552
-     - 0.423
-     - 0.778, 0.798, 0.820
+     - 2.354, 2.499, 2.593
+     - 2.222, 2.298 to 2.355, 2.416
+     - 1.045 to 2.652
+     - 0.372
+     - 0.795, 0.814, 0.834
    * - typical, 1.20 V, 25 °C
-     - 1.559, 1.645, 1.705
-     - 1.446, 1.514 to 1.538, 1.578
-     - 1.474 to 1.576
-     - 0.259
-     - 0.493, 0.502, 0.513
+     - 1.456, 1.554, 1.609
+     - 1.374, 1.434 to 1.471, 1.510
+     - 0.641 to 1.630
+     - 0.235
+     - 0.493, 0.507, 0.520
    * - fast, 1.32 V, −40 °C
-     - 1.011, 1.070, 1.110
-     - 0.939, 0.991 to 1.005, 1.032
-     - 0.952 to 1.028
-     - 0.171
-     - 0.325, 0.332, 0.339
+     - 0.954, 1.019, 1.053
+     - 0.894, 0.942 to 0.961, 0.988
+     - 0.412 to 1.061
+     - 0.159
+     - 0.318, 0.330, 0.342
 
-The slowest transition at a register clock pin is 0.296 ns at the slow corner,
-0.198 ns at the typical corner and 0.140 ns at the fast corner, without derate
-and including the SRAM clock pins. Release 1.0 gave each figure above 0.05 ns
-earlier at the top's registers, so the chip's tree must lead each instance by
-the new figures.
+The slowest transition at a ``clk`` sink is 0.100 ns at the slow corner,
+0.064 ns at the typical corner and 0.042 ns at the fast corner, without
+derate. Release 1.1 gave the top's registers 0.17 ns more insertion at the
+slow corner (2.665 ns mean), so the chip's tree must lead each instance by the
+new figures.
 
 The chip's tree must give each instance the following.
 
@@ -345,7 +347,7 @@ The chip's tree must give each instance the following.
   chip's registers that exchange data with an instance must therefore be
   clocked at about that time. The chip's tree reaches each instance's ``clk``
   pin earlier than those registers by the mean insertion delay above
-  (2.665 ns at the slow corner), as the block's tree does for its tiles.
+  (2.499 ns at the slow corner), as the block's tree does for its tiles.
   Whatever difference is left comes out of the port slacks in section Port
   budgets.
 - A driver of at least the strength of ``sg13g2_buf_8`` near each clock pin,
@@ -443,54 +445,54 @@ arrival comes out of them.
    * - APB inputs
      - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
      - 8.0 (``pclk``)
-     - +8.723
-     - +0.110
+     - +9.117
+     - +0.125
    * - APB outputs
      - ``prdata``, ``pready``, ``pslverr``
      - 8.0 (``pclk``)
-     - +10.398
-     - +0.251
+     - +10.148
+     - +0.244
    * - Stream inputs
      - ``coef_valid``, ``coef_last``, ``coef_data``
      - 3.3
-     - +0.757
-     - +0.135
+     - +0.646
+     - +0.157
    * - Stream output
      - ``coef_ready``
      - 3.3
-     - +1.872
-     - +0.236
+     - +2.190
+     - +0.179
    * - Epoch strobe
      - ``epoch_strobe``
      - 2.7
-     - +2.550
-     - +0.166
+     - +2.564
+     - +0.169
    * - Element outputs
      - ``elem_valid``, ``elem_first``, ``elem_data``
      - 2.4
-     - +2.312
-     - +0.270
+     - +2.303
+     - +0.253
    * - Test inputs
      - ``scan_en``, ``test_mode``, ``scan_in``
      - 3.3
-     - +0.750
-     - +0.179
+     - +0.855
+     - +0.153
    * - Scan outputs
      - ``scan_out``
      - 3.3
-     - +0.941
-     - +0.218
+     - +1.182
+     - +0.155
    * - Resets
      - ``rst_n``, ``presetn``
      - 6.666 at most, to the registers that take them
-     - +4.323
+     - +3.858
      -
 
 In mode ``shift`` every port has 16 ns in and out of the 40 ns period, and the
 hold slacks are the same as in mode ``func``. Note that the stream and test
 inputs have the least setup margin of all the interfaces, so the DMA side must
 fit its launch and wire within the 3.3 ns budget with no more than about
-0.75 ns of clock skew.
+0.65 ns of clock skew.
 
 The element outputs come from the tiles' output registers at their east edges
 and pass one port buffer in the 16.32 um strip between the tiles and the east
@@ -499,7 +501,7 @@ element pins on Metal3 at the same height, so that each wire stays within the
 10 fF that the block was timed with. Its capture registers must meet the
 2.4 ns external delay, including their setup time and clock skew against the
 block's mean arrival, and their hold time at the fast corner must stay within
-the +0.270 ns of hold slack. ``elem_valid`` and ``elem_first`` leave only
+the +0.253 ns of hold slack. ``elem_valid`` and ``elem_first`` leave only
 beside element 0. A DAC interface that needs them beside every element must
 buffer them on its side, within the same 2.4 ns.
 
@@ -512,7 +514,8 @@ and opens every clock gate, and ``test_mode`` bypasses the reset synchronizers.
 Both are high throughout shift and low in functional mode. Shift runs at
 25 MHz on both clocks, with the port budgets of mode ``shift``. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks. The lengths
-come from the stitching reports of the flow-15 layout.
+come from the stitching reports of the flow-16 layout, and the spare flops
+stand outside the chains.
 
 ``scan_en`` may change only on an edge of the 40 ns shift clock, within the
 16 ns input budget of mode ``shift``, which times its transition to every scan
@@ -572,8 +575,10 @@ channels enabled, and the power window is the two epochs that follow it
 - Idle enables no channel after the first epoch. The clock tree up to the
   gates, the sequencer, the stream and the interval passes still run.
 
-The figures are from the power check (``make power``) of run flow-15 (release
-1.1), with the testbench of release 1.0, which release 1.1 keeps. The SRAM
+The figures are from the power check (``make power``) of run flow-16 (release
+1.2), with the testbench of release 1.0, which later releases keep. The spare
+flops and their clock leaves take about 0.6 mW of full load, since their
+clocks run ungated. The SRAM
 figures rest on the kit's typical Liberty of the macro and are estimates. The
 specification limits idle standard-cell power to 15% and quarter-load power to
 40% of full load.
@@ -589,28 +594,28 @@ specification limits idle standard-cell power to 15% and quarter-load power to
      - Cells against full load
      - Total against full load
    * - full load
-     - 177.1
-     - 4.5
-     - 181.6
+     - 182.3
+     - 4.4
+     - 186.8
      -
      -
    * - quarter load
-     - 63.6
+     - 66.8
      - 2.9
-     - 66.5
-     - 35.9% (limit 40%)
+     - 69.7
      - 36.6% (limit 40%)
+     - 37.3% (limit 40%)
    * - idle
-     - 17.5
-     - 2.4
      - 19.9
-     - 9.9% (limit 15%)
-     - 11.0%
+     - 2.4
+     - 22.3
+     - 10.9% (limit 15%)
+     - 11.9%
 
-At full load one instance draws 181.6 mW, about 151 mA from 1.2 V, so the
-three instances draw about 0.54 W at the typical corner. The sign-off
-command's power check, with its own activity, counted 193.9 mW. The clock
-network takes 65.7 mW of the full load (36%), as the design plan's Clocking
+At full load one instance draws 186.8 mW, about 156 mA from 1.2 V, so the
+three instances draw about 0.56 W at the typical corner. The sign-off
+command's power check, with its own activity, counted 199.1 mW. The clock
+network takes 69.4 mW of the full load (37%), as the design plan's Clocking
 section details. Power at the
 slow and fast corners was not measured. The activity comes from zero-delay
 simulation, so glitch power is left out.
@@ -718,11 +723,11 @@ release's name.
 Sign-off and what it left out
 =============================
 
-Run flow-15 was built by ``make signoff`` from a clean checkout, which ran the
-sign-off command on the tile and then on the top, and the project's own
-scripts on both. Both levels gave SIGNOFF PASS, and every one of the project's
-own scripts passed. The release run of release 1.1, on its own clean checkout,
-is recorded in the run record with its verdicts. Release 1.0 (commit 08dcd5f,
+Run flow-16 gave SIGNOFF PASS on the tile and on the top with the sign-off
+command's record option, and the project's own scripts passed on it. The
+release run of release 1.2, on its own clean checkout, is recorded in the run
+record with its verdicts, as are those of releases 1.1 (commit 8340f88, run
+flow-15) and 1.0. Release 1.0 (commit 08dcd5f,
 run flow-9) stays signed off on its own layout, which its commit still
 builds.
 
@@ -741,7 +746,7 @@ builds.
      - setup and hold in modes ``func`` and ``shift`` at the slow and fast
        corners, with extracted parasitics and 5% OCV, port budgets, clocks
        and exceptions, and flat timing of the top with its tiles (setup
-       +0.357 ns, hold +0.090 ns)
+       +0.296 ns, hold +0.080 ns)
    * - Electrical
      - slew, capacitance and fanout
    * - Layout
@@ -749,7 +754,7 @@ builds.
        typical corner, DRC and LVS
    * - Power
      - the ratios of the table in section Power, and the share of flops
-       behind clock gates (97.5%)
+       behind clock gates (97.2%)
    * - Views
      - each level's Liberty views against its layout (``make handoff-check``)
 
@@ -771,8 +776,11 @@ These were not checked, or only in part:
   section Supply and power grid.
 - Power and IR drop were analysed at the typical corner only. Glitch power is
   not modelled, and SRAM power is an estimate from the macro's typical Liberty.
-- The least hold slack at the fast corner is +0.067 ns in the tile and
-  +0.098 ns at the top, and +0.090 ns in flat timing.
+- The least hold slack at the fast corner is +0.075 ns in the tile and
+  +0.094 ns at the top, and +0.080 ns in flat timing.
+- The trial metal-only ECO was signed off without power and IR drop, whose
+  workload is the locked testbench, which fails on it at the ``ID`` read.
+  A fix inside the tile has not been tried.
 - The flow takes the paths from ``test_mode`` as false, since every mode holds
   it. That rests on the chip switching it only while both resets are
   asserted (section Scan), which no testbench checks.

@@ -188,6 +188,28 @@ the tile's flow settings. No record holds it for place-1, flow-4 or flow-6.
      - 63.1%
      - 5.4612
      - 1,121,321
+   * - flow-16
+     - wfs_tile
+     - GDS
+     - +0.866 (sign-off +0.877)
+     - 0
+     - +0.068 (sign-off +0.075)
+     - 21 gcell edges over their adjusted capacity, tracks free
+     - 0
+     - 69.8%
+     - 0.6299
+     - 430,136
+   * - flow-16
+     - wfs
+     - GDS
+     - +0.296 (sign-off +0.306)
+     - 0
+     - +0.114 (sign-off +0.094)
+     - 1 gcell edge over its adjusted capacity, tracks free
+     - 0
+     - 61.4%
+     - 5.4612
+     - 1,071,857
 
 Run place-1 (commit acc85dd) was the first placement of both levels. The outlines were sized
 from the first synthesis (tile 19,899 cells and 3,532 flops, top 33,698 cells and 11,281 flops)
@@ -846,3 +868,130 @@ released RTL at the ``ID`` and ``UNDERRUN_SEEN`` checks alone. The lines are in 
 ``frozen`` counts two cells as removed, although placement and base layers show no change. They
 are most likely the two revision ties that the change leaves without any net; the report does not
 name them.
+
+Release 1.2: flow-16
+--------------------
+
+Run flow-16 (commit 64b7465, whose layout inputs no later commit changes) is release 1.1's flow with
+the revision cells, the SRAMs' early clocks, the chain order along the leaves, ``scan_en``'s nets
+held at global routing and the spare cells. It routed both levels with no router violation, the
+tile at 69.8% and the top at 61.4%. Sign-off's timing group passed on both (tile +0.877 / +0.075
+ns, top +0.306 / +0.094 ns).
+
+The first ``make signoff`` with ``SIGNOFF_RECORD=1`` on it failed in four places, none of them in
+the layout:
+
+- The tile's bench did not build. It runs through the top's RTL, whose new module
+  ``wfs_revision`` the tile's file list lacked, so the sign-off command found the module by name
+  but not the kit cells it instantiates, and bench, coverage, mutants, gate simulation, power and
+  IR drop failed; the top's ``levels`` failed with it. The list now names the module.
+- Power and flat timing stopped on 953 drivers without parasitics: the open outputs of the spare
+  cells and of the unread revision ties, which have no wire. Both now count drivers that reach no
+  load apart, and a SPEF with one net's section removed still gives one missing driver.
+- The clock figures stopped on the same drivers, and then on the SRAMs' clock spread (1.045 to
+  2.652 ns at slow), which the sanity bound of the register groups (1.5 ns) refused; the SRAMs now
+  join the tree at different levels on purpose.
+- The ECO stage's undriven spoiled input took the first tie cell, now a revision cell whose move
+  also double-drives a net, and the stage refused it with the other message.
+
+The strict antenna check of that run found no marker over 31 rules on the top's GDS, and every
+other own check passed. ``signoff run --record`` then passed on the tile (28 checks) and on the
+top (30 checks), and ``runs/signoff.csv`` holds those figures. The release run is in
+release_1.2.txt.
+
+Release 1.1 against release 1.2, each from its own layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.1 (flow-15)
+     - 1.2 (flow-16)
+   * - cells as placed, tile / top / in all
+     - 23,745 / 46,345 / 141,325
+     - 23,827 / 45,061 / 140,369
+   * - spare cells, tile / top
+     - none
+     - 180 / 502 (2,232 / 6,263 um²)
+   * - revision cells, top
+     - none
+     - 16
+   * - repair buffers, tile / top
+     - 2,536 / 5,342
+     - 2,375 / 5,471
+   * - scan enable tree, tile / top
+     - 523 / 1,659
+     - 523 / 1,659
+   * - tie cells, tile / top
+     - 468 / 1,716
+     - 476 / 1,713
+   * - hold buffers and delay cells, tile / top
+     - 91 / 2,449
+     - 107 / 748
+   * - clock tree buffers, tile / top
+     - 706 / 2,142
+     - 760 / 2,315
+   * - other buffers and inverters, tile / top
+     - 1,588 / 3,115
+     - 1,597 / 2,860
+   * - standard-cell area, tile / top
+     - 425,787 / 1,079,212 um²
+     - 430,136 / 1,071,857 um²
+   * - utilization, tile / top
+     - 69.1% / 61.6%
+     - 69.8% / 61.4%
+   * - setup, sign-off, tile / top
+     - +0.784 / +0.333 ns
+     - +0.877 / +0.306 ns
+   * - hold, sign-off, tile / top
+     - +0.067 / +0.098 ns
+     - +0.075 / +0.094 ns
+   * - flat timing, setup / hold
+     - +0.357 / +0.090 ns
+     - +0.296 / +0.080 ns
+   * - clock insertion, top's registers, slow / typ / fast
+     - 2.665 / 1.645 / 1.070 ns
+     - 2.499 / 1.554 / 1.019 ns
+   * - clock insertion, a tile alone, slow
+     - 1.637 ns
+     - 1.502 ns
+   * - clock spread, all registers, slow / typ / fast
+     - 0.423 / 0.259 / 0.171 ns
+     - 0.372 / 0.235 / 0.159 ns
+   * - clock power, typ, and its share
+     - 65.7 mW, 36.2%
+     - 69.4 mW, 37.1%
+   * - full load, cells / total
+     - 177.1 / 181.6 mW
+     - 182.3 / 186.8 mW
+   * - quarter load, cells / total
+     - 63.6 / 66.5 mW (35.9% / 36.6%)
+     - 66.8 / 69.7 mW (36.6% / 37.3%)
+   * - idle, cells / total
+     - 17.5 / 19.9 mW (9.9% / 11.0%)
+     - 19.9 / 22.3 mW (10.9% / 11.9%)
+   * - static IR drop, tile / top
+     - 0.064% / 0.226%
+     - 0.072% / 0.230%
+
+Where 1.2 is worse:
+
+- Power. Full load rose by 5.2 mW and idle by 2.4 mW, most of it in the clock network
+  (+3.7 mW). The tile's tree has 54 more buffers and the top's 173 more: the SRAMs' own clock
+  buffers and the feeds at their taps, and the leaves of the 74 spare flops, which hang
+  ungated on the clock. The idle and quarter ratios rose by 1.0 and 0.7 points, inside the
+  specification's 15% and 40%, and IR drop by 0.008 and 0.004 points with the power.
+- The tile holds 82 more cells and 0.7 points more utilization: its 180 spare cells (0.36
+  points) and the tree's 54 buffers, less 161 repair buffers that global routing no longer
+  adds on ``scan_en``.
+- The top's setup slack at sign-off is 27 ps lower and its hold 4 ps lower, flat setup 61 ps
+  and flat hold 10 ps lower. Both releases end above the repair's 0.1 ns aim, and the
+  differences follow the new placement and tree; we did not trace them path by path.
+- The top's repair buffers rose by 129. With the SRAMs clocked early their read paths gained
+  1.2 to 2.2 ns, and the repair behind the tree now ends well past its setup aim (+0.41 ns
+  against +0.08 ns in trial hold-7), which we did not trace further.
+- The routed wire length at the top rose from 3.65 to 4.21 m (sign-off's figure). We did not
+  find which nets took the difference.
+
+The README gives the reasons where 1.2 is worse.
