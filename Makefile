@@ -46,12 +46,12 @@ define stamp
 endef
 
 # inputs of each stage
-synth_inputs_wfs_tile = $(RTL_wfs_tile) tools/synth.tcl constraints/wfs_tile_func.sdc constraints/wfs_tile_ports.sdc
-synth_inputs_wfs = $(RTL_wfs) tools/synth.tcl constraints/wfs_func.sdc constraints/wfs_ports.sdc \
+synth_inputs_wfs_tile = $(RTL_wfs_tile) tools/synth.tcl constraints/core_period.sdc constraints/wfs_tile_func.sdc constraints/wfs_tile_ports.sdc
+synth_inputs_wfs = $(RTL_wfs) tools/synth.tcl constraints/core_period.sdc constraints/wfs_func.sdc constraints/wfs_ports.sdc \
   $(TILE_VIEWS)/wfs_tile.lef $(TILE_VIEWS)/wfs_tile_slow.lib
 # Every stage from placement on repairs against the constraints and, at the
 # top, the tile's views, so these count as its inputs too.
-timing_inputs = constraints/$(1)_func.sdc constraints/$(1)_ports.sdc \
+timing_inputs = constraints/core_period.sdc constraints/$(1)_func.sdc constraints/$(1)_ports.sdc \
   $(if $(filter wfs,$(1)),$(TILE_VIEWS)/wfs_tile.lef $(TILE_VIEWS)/wfs_tile_slow.lib $(TILE_VIEWS)/wfs_tile_fast.lib)
 floorplan_inputs = build/$(1)/synth/$(1).v flow/$(1).mk flow/tracks.tcl flow/scan_replace.tcl flow/$(1)_pdn.tcl \
   $(wildcard flow/$(1)_macros.tcl) $(if $(filter wfs,$(1)),flow/revision_ties.tcl) $(timing_inputs)
@@ -182,6 +182,18 @@ check-layout-$(1):
 	python3 scripts/check_flow.py $(1) $$(CHECK_STAGE)
 endef
 $(foreach l,$(LEVELS),$(eval $(call layout_check_rules,$(l))))
+
+# worst slack by class of path on stage CLASS_STAGE of each level
+CLASS_STAGE ?= routed
+define path_class_rules
+path-classes-$(1):
+	LEVEL=$(1) STAGE=$$(CLASS_STAGE) STAGE_ODB=build/$(1)/$$(CLASS_STAGE).odb REPORT=build/$(1)/$$(CLASS_STAGE)_classes.rpt \
+	  MACRO_LIBS_SLOW="$(MACRO_LIBS_$(1))" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))" \
+	  $(call layout_script,flow/path_classes.tcl) > build/$(1)/$$(CLASS_STAGE)_classes.log 2>&1 || { tail -n 5 build/$(1)/$$(CLASS_STAGE)_classes.log; exit 1; }
+	cat build/$(1)/$$(CLASS_STAGE)_classes.rpt
+endef
+$(foreach l,$(LEVELS),$(eval $(call path_class_rules,$(l))))
+.PHONY: $(foreach l,$(LEVELS),path-classes-$(l))
 
 # The flow check on spoiled inputs, which it must fail: a constraint on a
 # port that the tile lacks, and a timing report with a setup miss.

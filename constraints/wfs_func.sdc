@@ -1,7 +1,8 @@
 # Winnipeg-WFS top level, functional mode
 
-# core and APB clocks
-create_clock -name clk -period 6.666 [get_ports clk]
+# core and APB clocks, the core clock's period by speed grade
+source constraints/core_period.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.2 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
@@ -38,7 +39,7 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
   # test_mode only picks the source of every reset, and every mode holds it,
   # so no mode times a path from it. The chip switches it only while rst_n and
   # presetn are asserted, when both inputs of each reset multiplexer are low
-  # and its output stays low, so these paths are false. Timed as a 150 MHz
-  # input they missed by 1 ns and cost hundreds of repair buffers.
+  # and its output stays low, so these paths are false. Timed as a core clock
+  # input at 150 MHz they missed by 1 ns and cost hundreds of repair buffers.
   set_false_path -from [get_ports test_mode]
 }

@@ -76,8 +76,8 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[4]}]
 
 # Asynchronous resets. Each one asserts at once and is released through a
 # two-flop synchronizer in every domain that it reaches, so only its delay is
-# bounded, to one core period, and no hold check applies.
-set_max_delay 6.666 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# bounded, to one core period of the grade, and no hold check applies.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # released through synchronizers, as above
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -85,15 +85,15 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # and the holding registers beside them stay stable from before the request
 # until after the acknowledge, at least two cycles of the slower side, so one
 # core period bounds the skew between each held word and its handshake.
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 if {$top_mode eq "func"} {
-  set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 } else {
   # In shift, scan_en (timed against clk) reaches the pclk flops of chain 4
   # too. The tester drives both clocks from its shift clock then, so scan_en
   # is a shift input there like any other, timed at the 40 ns period, and the
   # bound of the crossings starts at the clk registers.
-  set_max_delay 6.666 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+  set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 }
 # held words and synchronizers, as above
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

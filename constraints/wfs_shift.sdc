@@ -13,5 +13,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 # test_mode passes rst_n and presetn straight past their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
+# the crossings keep the bound of the grade's core period
+source constraints/core_period.sdc
 set top_mode shift
 source constraints/wfs_ports.sdc

@@ -1,7 +1,8 @@
 # Element tile, functional mode
 
-# core clock
-create_clock -name clk -period 6.666 [get_ports clk]
+# core clock, its period by speed grade
+source constraints/core_period.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

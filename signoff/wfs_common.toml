@@ -1,0 +1,63 @@
+# Winnipeg-WFS top level: what both speed grades judge alike, the layout, its macros
+# and the design's exceptions. Each grade's configuration adds its limits,
+# its design file and its modes.
+
+# the layout judged: final, or placed while the flow stops there (-D stage=placed)
+[vars]
+stage = "final"
+
+[files]
+synth = "build/wfs/synth/wfs.v"
+def = "build/wfs/$stage.def"
+gds = "build/wfs/final.gds"
+
+# The kit's extra DRC rules run on one core and take over an hour at this
+# size. A release leaves them out for a block of over 10,000 cells, so the
+# working runs do the same.
+[decks]
+extra_rules = false
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The tile's views are its own run's abstract.
+[[macro]]
+name = "wfs_tile"
+lef = "build/wfs_tile/views/wfs_tile.lef"
+gds = "build/wfs_tile/final.gds"
+lib = { slow = "build/wfs_tile/views/wfs_tile_slow.lib", typical = "build/wfs_tile/views/wfs_tile_typ.lib", fast = "build/wfs_tile/views/wfs_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement: chains 0 to 3 on clk, chain 4 on pclk"
+
+# APB addresses words: the byte address bits are ignored.
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits 1:0 are ignored"
+
+# asynchronous inputs and crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted at once and released through a two-flop synchronizer in each domain that it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode passes both resets past their synchronizers, and the tester holds them released while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.ack"]
+reason = "four-phase request and acknowledge of the APB bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_address", "u_bridge.hold_write_data", "u_bridge.hold_write", "u_bridge.result_read_data", "u_bridge.result_error"]
+reason = "held words of the APB bridge, stable from before the request until after the acknowledge, and loaded on the other side only behind the synchronized handshake"
