@@ -25,7 +25,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 150 MHz
+     - core clock, 150 or 167 MHz by speed grade (section Speed grades)
    * - ``rst_n``
      - in
      - 1
@@ -105,6 +105,33 @@ ports belong to ``pclk`` and all other functional ports to ``clk``. In mode
 ``shift`` both clocks run at 25 MHz, ``test_mode`` and ``scan_en`` are high,
 chains 0 to 3 hold the top's ``clk`` flops, chain 4 its ``pclk`` flops and
 chain 5 + 2t + j chain j of tile t.
+
+Speed grades
+============
+
+One hard macro serves two grades, which differ only in the core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - Samples per element
+   * - 150 MHz
+     - 6.666 ns
+     - 37.5 MS/s
+   * - 167 MHz
+     - 6.0 ns
+     - 41.67 MS/s
+
+Both grades have the same layout, outline, pins, function and cycle counts:
+the latency of 21 cycles (at most 24, equal on every element), one sample per
+element every 4 cycles, and every bound given here in cycles. What is given
+in ns is the same too: the port budgets, ``pclk`` at 50 MHz (20 ns), the
+25 MHz shift clock and the clock uncertainties. Only the bounds on the
+crossings between ``clk`` and ``pclk`` and on the asynchronous resets follow
+the core period, at one period of each grade. A rate that is a fraction of a
+cycle per sample gives a frequency that scales with the grade.
 
 
 Element outputs
@@ -296,8 +323,9 @@ reserved and ignored, and words 9 to 15 are reserved.
      -
 
 The rates are fractions of a cycle per sample scaled by 2\ :sup:`32` in their
-upper word. A code rate of 1.023 Mchip/s at 37.5 MS/s, for example, is
-0x06FBD274 in bits 63:32. A jammer whose seed is 0 stays on chip 0.
+upper word. A code rate of 1.023 Mchip/s at 37.5 MS/s (150 MHz grade), for example,
+is 0x06FBD274 in bits 63:32, and 0x06490A35 at 41.67 MS/s (167 MHz grade).
+A jammer whose seed is 0 stays on chip 0.
 
 
 Weight model
@@ -609,8 +637,8 @@ A transfer has the usual APB3 setup and access phases. ``pready`` is low from
 the access phase until the answer, and ``pslverr`` and ``prdata`` are valid in
 the cycle in which ``pready`` is high. The block takes one transfer at a time
 and needs wait states on every transfer, because each crosses into the core
-and back. With ``clk`` at 150 MHz and the core out of reset, a transfer ends
-within 16 ``pclk`` cycles of its access phase.
+and back. With ``clk`` at 150 MHz or faster and the core out of reset, a transfer
+ends within 16 ``pclk`` cycles of its access phase.
 
 A code access waits for a slot in which the lane does not read that bank, and
 is made within 8 ``clk`` cycles.
@@ -792,7 +820,7 @@ a request in flight, it then waits for that handshake's acknowledge, withdraws
 the request and waits for the acknowledge to fall. Only then does it take a new
 transfer, so an access is safe from the first ``pclk`` cycle after the rise and
 needs no delay by the master. With ``presetn`` of the minimum length and
-``clk`` at 150 MHz, the bridge can take a transfer from the fifth (or sixth)
+``clk`` at 150 MHz or faster, the bridge can take a transfer from the fifth (or sixth)
 ``pclk`` edge after the rise, or up to four edges later when a transfer was
 cut. The first access after the rise ends within 24 ``pclk`` cycles of its
 access phase, and later ones within the usual 16 (section Transfers).

@@ -79,9 +79,15 @@ proc class {out name args} {
     }
   }
   puts $out "$line  $from -> $to"
+  # the worst setup path in full, for the budget
+  puts $::paths "=== $name"
+  close $::paths
+  report_checks {*}$args -path_delay max -corner slow -format full_clock_expanded -digits 3 >> $::env(REPORT).paths
+  set ::paths [open $::env(REPORT).paths a]
 }
 
 set out [open $::env(REPORT) w]
+set paths [open $::env(REPORT).paths w]
 puts $out "$level at stage $stage: worst slack by class of path, ns"
 puts $out [format "%-24s %8s %8s  %s" class setup hold "worst setup path"]
 class $out all
@@ -104,3 +110,4 @@ if {$level eq "wfs"} {
   class $out "output ports" -to [all_outputs]
 }
 close $out
+close $paths

@@ -65,6 +65,12 @@ export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(ROOT)/flow/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
+# Setup repair after global routing stops 0.2 ns short of the limit. At
+# 6.0 ns the global routes read 0.35 ns short before that repair, which
+# then spent 1.1 points of utilization to aim 0.05 ns beyond, and the
+# extracted layout came out 0.36 ns clear (run flow-17, 71.2%, over the
+# plan's band). Stopping at -0.2 ns gave 70.1% and 0.31 ns at sign-off.
+export GRT_SETUP_SLACK_MARGIN = -0.2
 
 # routing: signals on Metal2 to Metal4, supply pins on Metal5
 export MIN_ROUTING_LAYER = Metal2
