@@ -195,6 +195,32 @@ endef
 $(foreach l,$(LEVELS),$(eval $(call path_class_rules,$(l))))
 .PHONY: $(foreach l,$(LEVELS),path-classes-$(l))
 
+# worst setup path of each pipeline stage on stage STAGE_PATHS_STAGE of each level
+STAGE_PATHS_STAGE ?= placed
+define stage_path_rules
+stage-paths-$(1):
+	LEVEL=$(1) STAGE=$$(STAGE_PATHS_STAGE) STAGE_ODB=build/$(1)/$$(STAGE_PATHS_STAGE).odb REPORT=build/$(1)/$$(STAGE_PATHS_STAGE)_stage_paths.rpt \
+	  MACRO_LIBS_SLOW="$(MACRO_LIBS_$(1))" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))" \
+	  $(call layout_script,flow/stage_paths.tcl) > build/$(1)/$$(STAGE_PATHS_STAGE)_stage_paths.log 2>&1 \
+	  || { tail -n 5 build/$(1)/$$(STAGE_PATHS_STAGE)_stage_paths.log; rm -f build/$(1)/$$(STAGE_PATHS_STAGE)_stage_paths.rpt*; exit 1; }
+	rm -f build/$(1)/$$(STAGE_PATHS_STAGE)_stage_paths.spef*
+	cat build/$(1)/$$(STAGE_PATHS_STAGE)_stage_paths.rpt
+endef
+$(foreach l,$(LEVELS),$(eval $(call stage_path_rules,$(l))))
+.PHONY: $(foreach l,$(LEVELS),stage-paths-$(l)) stage-paths-bad
+
+# the stage paths on the placed tile with one stage's pattern spoiled, which must fail
+STAGE_PATHS_BAD := build/checks/stage_paths_bad
+stage-paths-bad:
+	rm -rf $(STAGE_PATHS_BAD) && mkdir -p $(STAGE_PATHS_BAD)
+	cp flow/set_rc.tcl flow/read_extracted.tcl $(STAGE_PATHS_BAD)/
+	sed 's/g_lane\*\.u_lane\.part_\*/g_lane*.u_lane.partial_*/' flow/stage_paths.tcl > $(STAGE_PATHS_BAD)/stage_paths.tcl
+	grep -q 'partial_' $(STAGE_PATHS_BAD)/stage_paths.tcl
+	if LEVEL=wfs_tile STAGE=placed STAGE_ODB=build/wfs_tile/placed.odb REPORT=$(STAGE_PATHS_BAD)/placed_stage_paths.rpt \
+	  $(call layout_script,$(STAGE_PATHS_BAD)/stage_paths.tcl) > $(STAGE_PATHS_BAD)/run.log 2>&1; then exit 1; fi
+	grep 'no register matches' $(STAGE_PATHS_BAD)/run.log
+	@echo "the stage paths failed on their spoiled pattern"
+
 # The flow check on spoiled inputs, which it must fail: a constraint on a
 # port that the tile lacks, and a timing report with a setup miss.
 FLOW_BAD := build/checks/flow_bad
