@@ -3,6 +3,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 .DEFAULT_GOAL := all
+
+# speed grades, by the core clock's period in ns (CORE_PERIOD of the constraints)
+GRADES := 167mhz 150mhz
+CORE_PERIOD_167mhz := 6.0
+CORE_PERIOD_150mhz := 6.666
+
 include tools/tools.mk
 include tools/checks.mk
 

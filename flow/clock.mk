@@ -2,10 +2,12 @@
 # power run's activity
 
 # The build is read from CLOCK_FROM and the figures are written to CLOCK_TO:
-# a file per level and corner, summary.txt and clock.rst.
+# a file per level and corner, summary.txt and clock.rst. CLOCK_GRADE picks
+# the speed grade's constraints and full-load power run (make power).
+CLOCK_GRADE ?= 167mhz
 CLOCK_FROM ?= build
-CLOCK_ACTIVITY ?= $(CLOCK_FROM)/power/workload_pins.saif
-CLOCK_TO ?= build/clock
+CLOCK_ACTIVITY ?= $(CLOCK_FROM)/power/$(CLOCK_GRADE)/workload_pins.saif
+CLOCK_TO ?= build/clock/$(CLOCK_GRADE)
 CLOCK_CORNERS := slow typ fast
 
 # Inputs are named by their absolute paths, which no rule of the build
@@ -17,13 +19,13 @@ clock_tile_spef = $(clock_from)/wfs_tile/final_timing.spef$(if $(filter typ,$(1)
 clock_views := $(clock_top)/wfs_timing.v $(clock_tile)/wfs_tile_timing.v
 
 CLOCK_INPUTS := $(clock_from)/wfs_tile/final.odb $(foreach c,$(CLOCK_CORNERS),$(call clock_tile_spef,$(c))) \
-  $(clock_views) $(clock_top)/wfs_func.sdc \
+  $(clock_views) $(clock_top)/wfs_func_$(CLOCK_GRADE).sdc \
   $(foreach c,$(CLOCK_CORNERS),$(clock_top)/wfs_$(c).spef $(clock_tile)/wfs_tile_$(c).spef) $(abspath $(CLOCK_ACTIVITY))
 CLOCK_SCRIPTS := flow/clock_figures.tcl flow/integration_common.tcl scripts/clock_summary.py scripts/integration_summary.py
 
 clock_env = FLOW_HOME=$(FLOW_HOME) SRAM=$(SRAM) SRAM_DIR=$(SRAM_DIR) HANDOFF_TOP=$(clock_top) HANDOFF_TILE=$(clock_tile) \
-  TILE_ODB=$(clock_from)/wfs_tile/final.odb ACTIVITY=$(abspath $(CLOCK_ACTIVITY)) ACTIVITY_SCOPE=wfs_tb/dut
-clock_summary = python3 scripts/clock_summary.py $(1) --views $(clock_views) --rst $(1)/clock.rst
+  HANDOFF_GRADE=$(CLOCK_GRADE) CORE_PERIOD=$(CORE_PERIOD_$(CLOCK_GRADE)) TILE_ODB=$(clock_from)/wfs_tile/final.odb ACTIVITY=$(abspath $(CLOCK_ACTIVITY)) ACTIVITY_SCOPE=wfs_tb/dut
+clock_summary = python3 scripts/clock_summary.py $(1) --views $(clock_views) --rst $(1)/clock.rst --grade $(CLOCK_GRADE)
 
 .PHONY: clock-figures clock-figures-bad
 clock-figures: $(CLOCK_INPUTS) $(CLOCK_SCRIPTS)

@@ -11,12 +11,13 @@ if {$level eq "wfs_tile"} {
   read_db $::env(TILE_ODB)
   read_spef $::env(TILE_SPEF)
   set ::clock_tree_built 1
+  # the grade's period comes from CORE_PERIOD
   read_sdc constraints/wfs_tile_func.sdc
   set tile_names {}
 } else {
   set tiles [read_flat_design $corner]
   set ::clock_tree_built 1
-  read_sdc $::env(HANDOFF_TOP)/wfs_func.sdc
+  read_sdc $::env(HANDOFF_TOP)/wfs_func_$::env(HANDOFF_GRADE).sdc
   set tile_names [lmap tile $tiles {get_full_name $tile}]
 }
 check_annotation

@@ -14,18 +14,21 @@ eco: $(foreach e,$(ECOS),eco-$(e))
 define eco_rules
 ECO_RTL_$(1) := $$(patsubst rtl/%,build/eco/$(1)/rtl/%,$$(RTL_$(2)))
 
-# patched copies of the sources, and a design file that names them
-build/eco/$(1)/sources.sha: $$(RTL) $$(wildcard eco/$(1)/*.patch) $$(if $$(wildcard eco/$(1)/tb.patch),$$(wildcard tb/*.sv)) design.json FORCE
+# patched copies of the sources, and a design file of each speed grade that names them
+build/eco/$(1)/sources.sha: $$(RTL) $$(wildcard eco/$(1)/*.patch) $$(if $$(wildcard eco/$(1)/tb.patch),$$(wildcard tb/*.sv)) \
+    design.json design_167mhz.json FORCE
 	$$(stamp)
 
-$$(ECO_RTL_$(1)) build/eco/$(1)/design.json &: build/eco/$(1)/sources.sha
+$$(ECO_RTL_$(1)) build/eco/$(1)/design.json build/eco/$(1)/design_167mhz.json &: build/eco/$(1)/sources.sha
 	rm -rf build/eco/$(1)/rtl build/eco/$(1)/tb
 	cp -r rtl build/eco/$(1)/rtl
 	$$(if $$(wildcard eco/$(1)/rtl.patch),patch -s --no-backup-if-mismatch -d build/eco/$(1) -p1 < eco/$(1)/rtl.patch)
 	$$(if $$(wildcard eco/$(1)/tb.patch),cp -r tb build/eco/$(1)/tb && patch -s --no-backup-if-mismatch -d build/eco/$(1) -p1 < eco/$(1)/tb.patch)
-	sed -e 's|"rtl/|"build/eco/$(1)/rtl/|' $$(if $$(wildcard eco/$(1)/tb.patch),-e 's|"tb/|"build/eco/$(1)/tb/|' -e 's|"tb"|"build/eco/$(1)/tb"|') \
-	  design.json > build/eco/$(1)/design.json
-	touch $$(ECO_RTL_$(1)) build/eco/$(1)/design.json
+	for design in design design_167mhz; do \
+	  sed -e 's|"rtl/|"build/eco/$(1)/rtl/|' $$(if $$(wildcard eco/$(1)/tb.patch),-e 's|"tb/|"build/eco/$(1)/tb/|' -e 's|"tb"|"build/eco/$(1)/tb"|') \
+	    $$$$design.json > build/eco/$(1)/$$$$design.json || exit 1; \
+	done
+	touch $$(ECO_RTL_$(1)) build/eco/$(1)/design.json build/eco/$(1)/design_167mhz.json
 
 # the patched copy, synthesized as the level is
 build/eco/$(1)/synth/inputs.sha: $$(filter-out $$(RTL_$(2)),$$(synth_inputs_$(2))) $$(ECO_RTL_$(1)) FORCE
@@ -66,7 +69,7 @@ build/$(2)/eco/$(1)/final.gds: build/$(2)/eco/$(1)/final.sha
 	head -n 7 build/$(2)/eco/$(1)/final_timing.rpt
 	cp $$(call eco_variant_results,$(1),$(2))/6_final.gds $$@
 
-eco-synth-$(1): build/eco/$(1)/synth/$(2).v build/eco/$(1)/design.json
+eco-synth-$(1): build/eco/$(1)/synth/$(2).v build/eco/$(1)/design.json build/eco/$(1)/design_167mhz.json
 eco-$(1): eco-synth-$(1) build/$(2)/eco/$(1)/final.gds
 endef
 $(foreach e,$(ECOS),$(eval $(call eco_rules,$(e),$(ECO_LEVEL_$(e)))))

@@ -41,6 +41,9 @@ set out [open $::env(FLAT_FIGURES) w]
 puts $out "mode $mode"
 puts $out "corner $corner"
 puts $out "tiles [llength $tiles]"
+foreach clock [all_clocks] {
+  puts $out "period [get_name $clock] [format %.3f [get_property $clock period]]"
+}
 
 source [file join [file dirname [info script]] annotation.tcl]
 lassign [driver_annotation] unannotated partial open

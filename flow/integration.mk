@@ -3,9 +3,11 @@
 
 # The build is read from INTEGRATION_FROM and the figures are written to
 # INTEGRATION_TO: a file per group (pins, clocks, ports, scan, ir) and
-# summary.txt, whose header names the commit and the run.
+# summary.txt, whose header names the commit and the run. INTEGRATION_GRADE
+# picks the speed grade's constraints and full-load power run (make power).
+INTEGRATION_GRADE ?= 167mhz
 INTEGRATION_FROM ?= build
-INTEGRATION_TO ?= build/integration
+INTEGRATION_TO ?= build/integration/$(INTEGRATION_GRADE)
 
 # Inputs are named by their absolute paths, which no rule of the build
 # matches, so that the figures never start a layout step and a missing input
@@ -14,12 +16,12 @@ integration_from := $(abspath $(INTEGRATION_FROM))
 integration_top := $(integration_from)/wfs/handoff
 integration_tile := $(integration_from)/wfs_tile/handoff
 integration_scan_logs := $(foreach l,wfs wfs_tile,$(integration_from)/$(l)/orfs/logs/ihp-sg13g2/$(l)/base/3_1_place_gp_skip_io.log)
-integration_activity := $(integration_from)/power/workload_pins.saif
-integration_power_check := $(integration_from)/power/workload_power.json
+integration_activity := $(integration_from)/power/$(INTEGRATION_GRADE)/workload_pins.saif
+integration_power_check := $(integration_from)/power/$(INTEGRATION_GRADE)/workload_power.json
 integration_views := $(integration_top)/wfs.lef $(integration_top)/wfs_timing.v $(integration_tile)/wfs_tile_timing.v
 
 INTEGRATION_INPUTS := $(integration_from)/wfs/final.odb $(integration_views) \
-  $(integration_top)/wfs_func.sdc $(integration_top)/wfs_shift.sdc $(integration_tile)/wfs_tile_typ.lib \
+  $(foreach m,func shift,$(integration_top)/wfs_$(m)_$(INTEGRATION_GRADE).sdc) $(integration_tile)/wfs_tile_typ.lib \
   $(foreach c,slow typ fast,$(integration_top)/wfs_$(c).spef $(integration_tile)/wfs_tile_$(c).spef) \
   $(integration_scan_logs) $(integration_activity) $(integration_power_check)
 INTEGRATION_SCRIPTS := flow/integration_common.tcl flow/integration_clocks.tcl flow/integration_clock_roots.tcl \
@@ -28,7 +30,7 @@ INTEGRATION_SCRIPTS := flow/integration_common.tcl flow/integration_clocks.tcl f
 
 integration_sessions := $(INTEGRATION_TO)/sessions
 integration_env := FLOW_HOME=$(FLOW_HOME) SRAM=$(SRAM) SRAM_DIR=$(SRAM_DIR) \
-  HANDOFF_TOP=$(integration_top) HANDOFF_TILE=$(integration_tile) STAGE_ODB=$(integration_from)/wfs/final.odb \
+  HANDOFF_TOP=$(integration_top) HANDOFF_TILE=$(integration_tile) HANDOFF_GRADE=$(INTEGRATION_GRADE) STAGE_ODB=$(integration_from)/wfs/final.odb \
   ACTIVITY=$(integration_activity) ACTIVITY_SCOPE=wfs_tb/dut
 
 # session of script $(1), logged as $(2)
@@ -66,5 +68,5 @@ integration-figures: $(INTEGRATION_INPUTS) $(INTEGRATION_SCRIPTS)
 	cat $(integration_sessions)/tile_power.txt $(integration_sessions)/ir_drop.txt > $(INTEGRATION_TO)/ir.txt
 
 	python3 scripts/integration_summary.py $(INTEGRATION_TO) --commit $(HANDOFF_COMMIT) --run $(HANDOFF_RUN) \
-	  --views $(integration_views) --power-check $(integration_power_check) > $(INTEGRATION_TO)/summary.txt; \
+	  --views $(integration_views) --power-check $(integration_power_check) --grade $(INTEGRATION_GRADE) > $(INTEGRATION_TO)/summary.txt; \
 	  status=$$?; cat $(INTEGRATION_TO)/summary.txt; exit $$status

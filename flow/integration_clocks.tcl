@@ -5,7 +5,7 @@ set corner $::env(CLOCK_CORNER)
 set tiles [read_flat_design $corner]
 check_annotation
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_TOP)/wfs_func.sdc
+read_sdc $::env(HANDOFF_TOP)/wfs_func_$::env(HANDOFF_GRADE).sdc
 set_propagated_clock [all_clocks]
 
 # Insertion is given as built: the written constraints' 5% OCV derate comes off.

@@ -9,7 +9,7 @@ read_liberty $platform/lib/sg13g2_stdcell_[cell_library typ].lib
 read_liberty $::env(SRAM_DIR)/lib/${sram}_[sram_library typ].lib
 read_liberty $::env(HANDOFF_TILE)/wfs_tile_typ.lib
 read_db $::env(STAGE_ODB)
-read_sdc $::env(HANDOFF_TOP)/wfs_func.sdc
+read_sdc $::env(HANDOFF_TOP)/wfs_func_$::env(HANDOFF_GRADE).sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_TOP)/wfs_typ.spef
 read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)

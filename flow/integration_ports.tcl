@@ -6,7 +6,7 @@ set corner $::env(PORT_CORNER)
 read_flat_design $corner
 check_annotation
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_TOP)/wfs_$mode.sdc
+read_sdc $::env(HANDOFF_TOP)/wfs_${mode}_$::env(HANDOFF_GRADE).sdc
 set_propagated_clock [all_clocks]
 
 set out [open $::env(PORT_FIGURES) w]

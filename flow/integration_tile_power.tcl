@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] integration_common.tcl]
 
 set tiles [read_flat_design typ]
 check_annotation
-read_sdc $::env(HANDOFF_TOP)/wfs_func.sdc
+read_sdc $::env(HANDOFF_TOP)/wfs_func_$::env(HANDOFF_GRADE).sdc
 set_propagated_clock [all_clocks]
 read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
 

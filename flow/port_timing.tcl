@@ -102,6 +102,9 @@ set figures [open $::env(PORT_FIGURES) w]
 puts $figures "side $side"
 puts $figures "corner $corner"
 puts $figures "drivers $drivers"
+foreach clock $clocks {
+  puts $figures "period [get_name $clock] [format %.4f [get_property $clock period]]"
+}
 
 # Both sides keep the constraints' clocks, loads and derates, and the ports'
 # driving cells unless PORT_DRIVERS is 0. Every port delay is 0 against one

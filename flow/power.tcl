@@ -10,6 +10,8 @@ foreach netlist $::env(POWER_NETLISTS) {
   read_verilog $netlist
 }
 link_design wfs
+
+# the core clock at the bench's period, from CORE_PERIOD
 read_sdc constraints/wfs_func.sdc
 set_propagated_clock [all_clocks]
 

@@ -9,6 +9,14 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set level $::env(LEVEL)
 set mode $::env(SDC_MODE)
 
+# Each speed grade has its own constraints, so the period is never left to
+# the constraints' default here.
+foreach name {CORE_PERIOD SDC_GRADE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set: the constraints are written for one speed grade"
+  }
+}
+
 define_corners slow fast
 foreach corner {slow fast} name {slow_1p08V_125C fast_1p32V_m40C} {
   read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$name.lib
@@ -38,4 +46,4 @@ regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
 set out [open $::env(SDC) w]
 puts -nonewline $out $text
 close $out
-insert_line $::env(SDC) "# [view_stamp $level], $mode mode" 1
+insert_line $::env(SDC) "# [view_stamp $level], $mode mode, grade $::env(SDC_GRADE) (CORE_PERIOD $::env(CORE_PERIOD) ns)" 1

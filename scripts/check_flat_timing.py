@@ -17,6 +17,7 @@ LINES = [
     (r"(setup_wns|setup_tns|hold_wns|hold_tns) (%s)" % NUMBER, "float"),
     (r"((?:into|out_of)_tiles_(?:setup|hold)_wns) (%s|none)" % NUMBER, "slack"),
     (r"arrival (\S+) (\S+) registers (\d+)(?: min (%s) mean (%s) max (%s))?" % (NUMBER, NUMBER, NUMBER), "arrival"),
+    (r"period (\S+) (%s)" % NUMBER, "period"),
     (r"(finished)", "finished"),
 ]
 REQUIRED = ["mode", "corner", "tiles", "unannotated_drivers", "partially_annotated_drivers", "drivers_without_load",
@@ -26,7 +27,7 @@ REQUIRED = ["mode", "corner", "tiles", "unannotated_drivers", "partially_annotat
 
 def read_figures(path):
     """Figures, clock arrivals by clock and group, and the lines that match nothing."""
-    figures, arrivals, unread = {}, {}, []
+    figures, arrivals, unread = {"periods": {}}, {}, []
     with open(path) as handle:
         for line in handle:
             line = line.rstrip("\n")
@@ -42,6 +43,8 @@ def read_figures(path):
                     figures[match.group(1)] = float(match.group(2))
                 elif kind == "slack":
                     figures[match.group(1)] = None if match.group(2) == "none" else float(match.group(2))
+                elif kind == "period":
+                    figures["periods"][match.group(1)] = float(match.group(2))
                 elif kind == "arrival":
                     clock, group, count = match.group(1), match.group(2), int(match.group(3))
                     mean = float(match.group(5)) if match.group(5) else None
@@ -63,7 +66,11 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--grade", help="speed grade of the constraints")
+    parser.add_argument("--core-period", type=float, help="the grade's clk period in ns, which the func mode must show")
     args = parser.parse_args()
+    if args.grade:
+        print("grade %s, core clock %s ns" % (args.grade, args.core_period))
     failures = []
 
     def line(ok, text):
@@ -93,6 +100,10 @@ def main():
                 continue
             if (figures["mode"], figures["corner"]) != (mode, corner):
                 line(False, "%s  the figures are of mode %s at corner %s" % (label, figures["mode"], figures["corner"]))
+            period = figures["periods"].get("clk")
+            if mode == "func" and args.core_period is not None and (period is None or abs(period - args.core_period) > 0.0005):
+                line(False, "%s  clk period %s, not the grade's %s ns" % (
+                    label, "none" if period is None else "%.3f ns" % period, args.core_period))
             if not figures["tiles"]:
                 line(False, "%s  no tile instance was linked from the tile's netlist" % label)
             unannotated = figures["unannotated_drivers"] + figures["partially_annotated_drivers"]
@@ -125,7 +136,8 @@ def main():
     if failures:
         print("FLAT TIMING FAIL: %d faults" % len(failures))
         return 1
-    print("FLAT TIMING PASS: %s at %s" % (" and ".join(args.modes), " and ".join(args.corners)))
+    grade = ", grade %s" % args.grade if args.grade else ""
+    print("FLAT TIMING PASS: %s at %s%s" % (" and ".join(args.modes), " and ".join(args.corners), grade))
     return 0
 
 

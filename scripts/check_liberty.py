@@ -71,6 +71,8 @@ def read_figures(path):
             latency[words[1]] = (float(words[2]), float(words[3]))
         elif words[0] == "latency" and words[2:] == ["none"]:
             latency[words[1]] = None
+        elif words[0] == "period" and len(words) == 3:
+            ports[("clock", words[1], "period")] = (float(words[2]), "")
         elif words == ["finished"]:
             finished = True
         else:
@@ -119,12 +121,20 @@ def verdict(key, driven, undriven):
     return "DIFF", difference
 
 
-def compare_corner(corner, pattern, undriven_pattern, rows, faults):
+def compare_corner(corner, pattern, undriven_pattern, rows, faults, core_period=None):
     driven = read_pair(pattern, corner, faults)
     undriven = read_pair(undriven_pattern, corner, faults)
     if not driven or not undriven:
         return
     layout, model = driven
+
+    # the constraints of the grade judged, on both sides
+    if core_period is not None:
+        for side, figures in (("layout", layout), ("model", model)):
+            period = figures.get(("clock", "clk", "period"))
+            if period is None or abs(period[0] - core_period) > 0.0005:
+                found = f"{period[0]:.4f} ns" if period else "none"
+                faults.append(f"{corner}: clk period on the {side} side is {found}, not the grade's {core_period} ns")
 
     groups = defaultdict(list)
     for key in sorted(set(layout) | set(model)):
@@ -159,10 +169,12 @@ def compare(args):
     rows = []
     faults = []
     for corner in args.corners:
-        compare_corner(corner, args.figures, args.undriven, rows, faults)
+        compare_corner(corner, args.figures, args.undriven, rows, faults, args.core_period)
 
     print(f"{args.level}: Liberty view against the routed layout's own timing at its ports")
     print(f"commit {args.commit}, run {args.run}")
+    if args.grade:
+        print(f"grade {args.grade}, core clock {args.core_period} ns")
     print(f"A difference counts beyond {SHARE:.0%} of the layout's figure or {FLOOR * 1000:.0f} ps, whichever is larger.")
     print("LOAD marks one that is gone without the ports' driving cells: the driver meets the net's")
     print("resistance in the layout and a lumped pin capacitance in the view.")
@@ -205,6 +217,8 @@ def main():
     check.add_argument("figures", help="path with SIDE and CORNER in it, with the ports' drivers")
     check.add_argument("undriven", help="the same without them")
     check.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
+    check.add_argument("--grade", help="speed grade of the constraints")
+    check.add_argument("--core-period", type=float, help="the grade's clk period in ns, which both sides must show")
     check.add_argument("--commit", default="unknown")
     check.add_argument("--run", default="local")
     args = parser.parse_args()

@@ -221,10 +221,13 @@ def main():
     parser.add_argument("directory")
     parser.add_argument("--views", nargs="+", required=True, help="hand-off views whose header names their run")
     parser.add_argument("--rst", required=True, help="the tables as reStructuredText")
+    parser.add_argument("--grade", help="speed grade of the constraints and the power run")
     args = parser.parse_args()
 
     try:
         views = [f"views: {line}" for line in dict.fromkeys(stamp(view) for view in args.views)]
+        if args.grade:
+            views.append(f"grade: {args.grade}")
         figure_text, figure_rst, tree_text, tree_rst = summary(args.directory)
     except (SummaryError, OSError) as error:
         print(f"Winnipeg-WFS clock network\nFAIL  {error}\n\nclock figures: FAIL")

@@ -242,9 +242,12 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--views", nargs="+", required=True, help="hand-off views whose header names their run")
     parser.add_argument("--power-check", required=True, help="the power check's full-load report (JSON)")
+    parser.add_argument("--grade", help="speed grade of the constraints and the power run")
     args = parser.parse_args()
 
     out = ["Winnipeg-WFS integration figures", f"commit {args.commit}, run {args.run}"]
+    if args.grade:
+        out.append(f"grade {args.grade}")
     failed = False
     try:
         stamps = [stamp(view) for view in args.views]

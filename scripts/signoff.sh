@@ -12,6 +12,8 @@ jobs=${SIGNOFF_JOBS:-8}
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
 levels="wfs_tile wfs"
+# each level's configuration at 150 and 167 MHz, tile first
+configs="wfs_tile wfs_tile_167mhz wfs wfs_167mhz"
 # the run that the hand-off views name in their headers
 export HANDOFF_RUN=${HANDOFF_RUN:-make-signoff}
 log_dir=build/signoff/logs
@@ -32,7 +34,7 @@ record() {
       failed=1
     fi
   fi
-  results+=("$(printf '%-22s %-5s %s' "$key" "$status" "$text")")
+  results+=("$(printf '%-30s %-5s %s' "$key" "$status" "$text")")
 }
 
 # own check $2 under key $1: make target, passes on exit 0
@@ -56,15 +58,15 @@ if ! make final views handoff eco > "$log_dir/build.log" 2>&1; then
   exit 1
 fi
 
-# the sign-off command, tile first, since the top reads the tile's run
-for level in $levels; do
-  echo "=== signoff $level"
-  signoff run "signoff/$level.toml" -j "$jobs" "${record[@]}" > "$log_dir/signoff_$level.log" 2>&1
-  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log_dir/signoff_$level.log" | tail -n 1)
+# the sign-off command on both grades, tile first, since the top reads the tile's run
+for config in $configs; do
+  echo "=== signoff $config"
+  signoff run "signoff/$config.toml" -j "$jobs" "${record[@]}" > "$log_dir/signoff_$config.log" 2>&1
+  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log_dir/signoff_$config.log" | tail -n 1)
   case "$verdict" in
-    "SIGNOFF PASS"*) results+=("$(printf '%-22s %-5s %s' "signoff $level" pass "$verdict")") ;;
-    "SIGNOFF OPEN"*) results+=("$(printf '%-22s %-5s %s' "signoff $level" open "$verdict")") ;;
-    *) results+=("$(printf '%-22s %-5s %s' "signoff $level" fail "${verdict:-no verdict}")"); failed=1 ;;
+    "SIGNOFF PASS"*) results+=("$(printf '%-30s %-5s %s' "signoff $config" pass "$verdict")") ;;
+    "SIGNOFF OPEN"*) results+=("$(printf '%-30s %-5s %s' "signoff $config" open "$verdict")") ;;
+    *) results+=("$(printf '%-30s %-5s %s' "signoff $config" fail "${verdict:-no verdict}")"); failed=1 ;;
   esac
   echo "$verdict"
 done
@@ -72,10 +74,15 @@ done
 # Each ECO's own configuration, group by group, each in its own folder. The
 # layout group leaves out power and IR drop: both take their activity from
 # the locked bench's workload, which fails on an ECO that changes the
-# revision, since the bench expects the released one.
+# revision, since the bench expects the released one. An ECO's 167 MHz
+# configuration judges the same layout, so only its timing group runs.
 eco_groups="logic timing layout:placement,grid,antenna,routing,macros decks"
 for config in $(ls signoff/*_eco_*.toml 2>/dev/null | xargs -r -n 1 basename | sed 's/\.toml$//'); do
-  for group in $eco_groups; do
+  groups=$eco_groups
+  case $config in
+    *_167mhz) groups=timing ;;
+  esac
+  for group in $groups; do
     name=${group%%:*}
     checks=${group#*:}
     key="signoff $config $name"
@@ -105,9 +112,12 @@ own lanes lanes
 own scan_shift check-scan NETLIST_STAGE=final
 own reset_x check-reset-x NETLIST_STAGE=final
 own gating check-gating NETLIST_STAGE=final
-own flat_timing flat-timing
-own power power
-own liberty handoff-check
+own flat_timing_167mhz flat-timing-167mhz
+own flat_timing_150mhz flat-timing-150mhz
+own power_167mhz power-167mhz
+own power_150mhz power-150mhz
+own liberty_167mhz handoff-check-167mhz
+own liberty_150mhz handoff-check-150mhz
 own cells cells
 own clock clock-figures
 own repair repair-cells

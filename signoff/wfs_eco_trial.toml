@@ -30,13 +30,16 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 [decks]
 extra_rules = false
 
+# the constraints take the core clock's period from CORE_PERIOD
 [[mode]]
 name = "func"
 sdc = ["constraints/wfs_func.sdc"]
+vars = { CORE_PERIOD = "6.666" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/wfs_shift.sdc"]
+vars = { CORE_PERIOD = "6.666" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
