@@ -54,19 +54,28 @@ checks-bad: $(NETLISTS) $(SCAN_LOGS)
 	@$(call scan_shift,$(BAD)/wfs.v build/wfs_tile/$(NETLIST_STAGE).v,$(BAD)/scan_shift.log); grep -q 'first wrong' $(BAD)/scan_shift.log
 	@echo "every check failed on its spoiled input"
 
-# Power of the whole chip at the typical corner, flat across the hierarchy.
-# Each load run of the testbench runs twice on both final netlists: whole,
-# and up to the window's end with the activity of its nets, which
-# scripts/saif_pins.py hands on to the cell pins. The window holds two epochs
-# from just before the second strobe, so every load has the same stream,
-# loads and passes in it.
-POWER := build/power
+# Power of the whole chip at the typical corner, flat across the hierarchy,
+# at each speed grade, into build/power/GRADE. Each load run of the testbench
+# runs twice on both final netlists: whole, and up to the window's end with
+# the activity of its nets, which scripts/saif_pins.py hands on to the cell
+# pins. The window holds two epochs from just before the second strobe, so
+# every load has the same stream, loads and passes in it.
+#
+# The bench sets up the first epoch over APB, whose clock stays at 20 ns, so
+# the second strobe does not move in proportion to the core clock's period.
+# It rises at 16,585 ns at 6.666 ns and at 15,468 ns at 6.0 ns (seed 1), and
+# each grade's window starts 13 core cycles ahead of it.
+POWER_ROOT := build/power
+POWER_GRADE ?= 167mhz
+POWER = $(POWER_ROOT)/$(POWER_GRADE)
 POWER_NETLISTS ?= build/wfs/final.v build/wfs_tile/final.v
 POWER_SPEF_TOP ?= build/wfs/handoff/wfs_typ.spef
 POWER_SPEF_TILE ?= build/wfs_tile/handoff/wfs_tile_typ.spef
 POWER_RUNS := workload quarter idle
-POWER_PERIOD_NS := 6.666
-POWER_FROM_NS ?= 16500
+POWER_PERIOD_NS = $(CORE_PERIOD_$(POWER_GRADE))
+POWER_FROM_NS_167mhz := 15390
+POWER_FROM_NS_150mhz := 16500
+POWER_FROM_NS ?= $(POWER_FROM_NS_$(POWER_GRADE))
 POWER_CYCLES ?= 3280
 POWER_SEED ?= 1
 power_ps = $(shell awk 'BEGIN { printf "%.0f", ($(1)) * 1000 }')
@@ -79,18 +88,21 @@ power_bench = $(check_sim) -initreg random:$(POWER_SEED) rtl/wfs_pkg.sv -f tb/wf
 power_window = --activity-scope wfs_tb.dut --activity-from $(call power_ps,$(POWER_FROM_NS)) \
   -timeout $(call power_ps,$(POWER_FROM_NS) + $(POWER_CYCLES) * $(POWER_PERIOD_NS)) --status-ended
 
-# power session of run $(1) in folder $(2)
+# power session of run $(1) in folder $(2), with the constraints at the bench's period
 power_session = POWER_REPORT=$(2)/$(1)_power ACTIVITY=$(2)/$(1)_pins.saif ACTIVITY_SCOPE=wfs_tb/dut \
-  POWER_NETLISTS="$(POWER_NETLISTS)" SPEF_TOP=$(POWER_SPEF_TOP) SPEF_TILE=$(POWER_SPEF_TILE) \
+  POWER_NETLISTS="$(POWER_NETLISTS)" SPEF_TOP=$(POWER_SPEF_TOP) SPEF_TILE=$(POWER_SPEF_TILE) CORE_PERIOD=$(POWER_PERIOD_NS) \
   SRAM=$(SRAM) SRAM_LIB=$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib FLOW_HOME=$(FLOW_HOME) \
   $(call layout_script,flow/power.tcl) > $(2)/$(1)_power.log 2>&1 || { tail -n 20 $(2)/$(1)_power.log; exit 1; }
 power_summary = python3 scripts/power_summary.py $(1) --from-ns $(POWER_FROM_NS) --cycles $(POWER_CYCLES) --period-ns $(POWER_PERIOD_NS)
 
-.PHONY: power power-bad
-power: $(POWER_NETLISTS) $(POWER_SPEF_TOP) $(POWER_SPEF_TILE)
+.PHONY: power power-bad $(foreach g,$(GRADES),power-$(g))
+power: $(foreach g,$(GRADES),power-$(g))
+
+$(foreach g,$(GRADES),$(eval power-$(g): POWER_GRADE := $(g)))
+$(foreach g,$(GRADES),power-$(g)): $(POWER_NETLISTS) $(POWER_SPEF_TOP) $(POWER_SPEF_TILE)
 	rm -rf $(POWER) && mkdir -p $(POWER)
 	@for run in $(POWER_RUNS); do \
-	  echo "power: $$run on the final netlists"; \
+	  echo "power: $$run on the final netlists, clk at $(POWER_PERIOD_NS) ns"; \
 	  $(power_bench) +test=$$run > $(POWER)/$$run.log 2>&1; \
 	  $(power_bench) +test=$$run $(power_window) --activity $(POWER)/$${run}_nets.saif --status $(POWER)/$$run.status \
 	    > $(POWER)/$${run}_window.log 2>&1; \
@@ -102,8 +114,9 @@ power: $(POWER_NETLISTS) $(POWER_SPEF_TOP) $(POWER_SPEF_TILE)
 	done
 	$(call power_summary,$(POWER))
 
-# The power check on the activity of the last make power, spoiled on purpose:
-# the idle run takes the full load's, so that idle power is all of full load.
+# The power check on the activity of the last make power at the 167 MHz
+# grade, spoiled on purpose: the idle run takes the full load's, so that idle
+# power is all of full load.
 POWER_BAD := $(POWER)/bad
 power-bad:
 	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
