@@ -8,6 +8,9 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 TOOLS := gatesyn $(PNR) poppy eqcheck
 
+# the layout tool's own form of a step that the flow's hooks call
+export HOLD_REPAIR_TCL := $(CURDIR)/tools/hold_repair.tcl
+
 # synthesis of level $(1) into folder $(2), from the sources in RTL_$(1)
 synthesize = PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_$(1))" SDC=constraints/$(1)_func.sdc \
   MACRO_LIBS="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
