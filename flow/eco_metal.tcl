@@ -144,8 +144,13 @@ proc reconnect {inst_name pin net_name} {
 # other tie cell of a revision bit.
 proc swap_driver {from_name to_name} {
   set net [output_net $from_name]
+  set other [[output_pin $to_name] getNet]
   reconnect $from_name [[[output_pin $from_name] getMTerm] getName] ""
   reconnect $to_name [[[output_pin $to_name] getMTerm] getName] $net
+  # The cells trade nets, so that neither is left without one.
+  if {$other ne "NULL"} {
+    reconnect $from_name [[[output_pin $from_name] getMTerm] getName] [$other getName]
+  }
 }
 
 global_route -start_incremental

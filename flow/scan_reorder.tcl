@@ -3,11 +3,10 @@
 # The chains were stitched by location before the tree was built, so most
 # neighbours in a chain hang on different leaves, and every pair whose
 # capture clock comes later than its launch clock needs hold cells. Each
-# chain keeps its flops, its ports and its first and last flop. The flops
-# between them are taken leaf by leaf, each leaf at the mean place of its
-# flops in the old chain, and within each run of a few neighbouring leaves
-# the latest clock goes first, so that a shift path between leaves mostly
-# goes from a later clock to an earlier one.
+# chain keeps its flops, its ports and its first and last flop, and the
+# order by location. Within each window of 16 neighbouring flops the latest
+# clock goes first, so that most shift paths go from a later clock to an
+# earlier one without long hops between leaves.
 
 # The flop or port that drives a scan input, through buffers and inverter
 # pairs
@@ -44,7 +43,7 @@ proc scan_clock_arrival {inst} {
 }
 
 set block [ord::get_db_block]
-set run 6
+set window 16
 
 # each flop's successor, and the buffers on the shift paths
 set next [dict create]
@@ -80,26 +79,18 @@ foreach port [lsort -dictionary [dict keys $first]] {
     continue
   }
 
-  # leaves in the order of the chain, each with the mean position of its flops
-  set position 0
-  set leaves [dict create]
-  foreach inst [lrange $chain 1 end-1] {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst [incr position]]
-  }
-  set ranked {}
-  dict for {leaf members} $leaves {
-    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
-    lappend ranked [list $members $mean [scan_clock_arrival [lindex $members 0 0]]]
-  }
-  set ranked [lsort -real -index 1 $ranked]
-
-  # runs of neighbouring leaves, the latest clock first
+  # The chain keeps its order by location, and within each window of
+  # neighbouring flops the latest clock goes first. Whole leaves taken in turn
+  # put 0.55 m more wire on the flops' outputs at the top (run flow-16).
+  set inner [lrange $chain 1 end-1]
   set order [list [lindex $chain 0]]
-  for {set start 0} {$start < [llength $ranked]} {incr start $run} {
-    foreach item [lsort -real -decreasing -index 2 [lrange $ranked $start [expr {$start + $run - 1}]]] {
-      foreach member [lindex $item 0] {
-        lappend order [lindex $member 0]
-      }
+  for {set start 0} {$start < [llength $inner]} {incr start $window} {
+    set group {}
+    foreach inst [lrange $inner $start [expr {$start + $window - 1}]] {
+      lappend group [list $inst [scan_clock_arrival $inst]]
+    }
+    foreach item [lsort -real -decreasing -index 1 $group] {
+      lappend order [lindex $item 0]
     }
   }
   lappend order [lindex $chain end]
@@ -132,7 +123,7 @@ foreach port [lsort -dictionary [dict keys $first]] {
     $scd connect [$q getNet]
     incr reordered
   }
-  utl::info FLW 42 "Chain from $port: $count flops on [dict size $leaves] leaves, in runs of $run leaves."
+  utl::info FLW 42 "Chain from $port: $count flops, latest clock first in windows of $window."
 }
 
 # buffers of the old shift paths that now drive nothing, back to the flops

@@ -25,8 +25,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Only the ends that miss the margin are padded (repair_hold_misses, from
+# HOLD_REPAIR_TCL). A plain repair also padded 256 ends that met it, for
+# coupling, 198 cells in release 1.2, which sign-off needs none of.
+source $::env(HOLD_REPAIR_TCL)
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
+  repair_hold_misses $::env(ECO_HOLD_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 

@@ -217,6 +217,35 @@ foreach item $::sram_clocks buffer $buffers {
       set result [list $branch {*}$slacks]
     }
   }
+  # none early enough for the aim: the branch of best hold among all that
+  # arrive before the nearest leaf tap
+  if {!$found} {
+    set candidates {}
+    foreach branch [clock_branches [$block findNet $net_name] $fanout_limit] {
+      set driver [[$branch getFirstOutput] getInst]
+      if {[lsearch -exact $buffers $driver] >= 0
+          || [get_property [get_pins [$driver getName]/X] arrival_min_rise] > $reference} {
+        continue
+      }
+      lassign [$driver getLocation] bx by
+      lappend candidates [list $branch [expr {abs($bx - $x) + abs($by - $y)}]]
+    }
+    foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 39] {
+      set branch [lindex $candidate 0]
+      $input connect $branch
+      estimate_parasitics -placement
+      set slacks [sram_slacks $name]
+      set slew [get_property [get_pins [$buffer getName]/A] slew_max_rise]
+      $input disconnect
+      lassign $slacks hold setup read
+      if {$setup < $setup_floor || $slew > $slew_limit} {
+        continue
+      }
+      if {$hold > [lindex $result 1]} {
+        set result [list $branch {*}$slacks]
+      }
+    }
+  }
   lassign $result chosen hold setup read
   $input connect $chosen
   dict lappend taps [$chosen getName] $buffer

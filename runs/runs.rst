@@ -990,8 +990,10 @@ Where 1.2 is worse:
   differences follow the new placement and tree; we did not trace them path by path.
 - The top's repair buffers rose by 129. With the SRAMs clocked early their read paths gained
   1.2 to 2.2 ns, and the repair behind the tree now ends well past its setup aim (+0.41 ns
-  against +0.08 ns in trial hold-7), which we did not trace further.
-- The routed wire length at the top rose from 3.65 to 4.21 m (sign-off's figure). We did not
-  find which nets took the difference.
+  on the paths that it can change and +0.26 ns overall, against +0.08 ns in flow-15; an
+  earlier version of this line gave trial hold-7's figure for flow-16's). Traced for
+  release 1.3: one SRAM read binds, whose clock found no early branch (runs.rst, Release 1.3).
+- The routed wire length at the top rose from 3.65 to 4.21 m (sign-off's figure). Traced for
+  release 1.3: the scan reorder after the tree took 0.55 m of it (runs.rst, Release 1.3).
 
 The README gives the reasons where 1.2 is worse.
