@@ -138,6 +138,7 @@ own antenna_strict_bad antenna-strict-bad
 own spare_distance_bad spare-distance-bad
 own eco_bad eco-bad
 own eco_trial_test_bad eco-trial-test-bad
+own stage_paths_bad stage-paths-bad
 
 echo
 echo "Summary"

@@ -2,7 +2,7 @@
 # revision 0x02
 #
 # Cluster numbers and generated names (_01286_, _01461_, _24138_) are those of
-# the routed top of run flow-18, synthesized at 6.0 ns. They were _03331_,
+# the routed top of run flow-20, synthesized at 6.0 ns. They were _03331_,
 # _04080_ and _26199_ on release 1.2's layout (run flow-16). A new synthesis
 # or placement renames them, so check each against the release's netlist
 # before the run: the decode is ~a[2] & a[3] & ~a[4] of u_bridge.copy_address,
