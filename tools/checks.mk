@@ -63,8 +63,9 @@ checks-bad: $(NETLISTS) $(SCAN_LOGS)
 #
 # The bench sets up the first epoch over APB, whose clock stays at 20 ns, so
 # the second strobe does not move in proportion to the core clock's period.
-# It rises at 16,585 ns at 6.666 ns and at 15,468 ns at 6.0 ns (seed 1), and
-# each grade's window starts 13 core cycles ahead of it.
+# It rises at 16,585 ns at 6.666 ns and at 15,468 ns at 6.0 ns (seed 1). The
+# 150 MHz window keeps release 1.2's start, 12.75 cycles ahead of it, and the
+# 167 MHz window starts 13 cycles ahead.
 POWER_ROOT := build/power
 POWER_GRADE ?= 167mhz
 POWER = $(POWER_ROOT)/$(POWER_GRADE)
