@@ -6,20 +6,30 @@ Winnipeg-WFS is the wavefront synthesizer of the GNSS constellation and jamming
 test generator. The generator chip places three instances of the hard block
 ``wfs``, one per GNSS band. Each instance takes one frame of channel and weight
 models per 1 ms epoch from the host DMA, is configured over APB3, and drives a
-16-bit I/Q sample for each of four antenna elements at 37.5 MS/s into the DAC
-interface that abuts its east edge. It is built in IHP SG13G2 at 150 MHz as a
-top level over four hardened element tiles ``wfs_tile`` and 14 SRAM macros, in
-one supply domain.
+16-bit I/Q sample for each of four antenna elements into the DAC interface
+that abuts its east edge. It is built in IHP SG13G2 as a top level over four
+hardened element tiles ``wfs_tile`` and 14 SRAM macros, in one supply domain.
 
-The ports and registers are specified in the Winnipeg-WFS interface
+One layout serves two speed grades, which differ only in the core clock
+``clk``: 167 MHz (6.0 ns, 41.67 MS/s per element) and 150 MHz (6.666 ns,
+37.5 MS/s per element). The layout was closed at 6.0 ns, and the 150 MHz
+grade times the same layout at 6.666 ns. Outline, pins, port budgets in ns,
+``pclk``, the shift clock, the clock uncertainties and the latency of
+21 cycles are the same at both grades. Only the bounds on the crossings
+between the clocks and on the resets follow the core period, at one period of
+each grade.
+
+The ports, registers and grades are specified in the Winnipeg-WFS interface
 specification, and the floorplan, clocking and budgets are derived in the
-Winnipeg-WFS design plan. Figures are from run flow-16, the layout of release
-1.2, unless a row says otherwise. Releases 1.1 and 1.2 keep the outline, pins
-and port budgets of release 1.0. The sign-off command and the
-project's own checks give most of them. The rest (pin positions, clock
+Winnipeg-WFS design plan. Figures are from release 1.3 (commit 2fb0f92), whose
+top is the layout of run flow-20 and whose tiles are the layout of run
+flow-18, unless a row says otherwise. Releases 1.1 to 1.3 keep the outline,
+pins and port budgets of release 1.0. The sign-off command and the project's
+own checks give most of the figures. The rest (pin positions, clock
 insertion, port slacks, scan chain lengths and the IR drop for each way of
 feeding the supply) come from ``make integration-figures`` on the same build,
-which writes them to ``build/integration/`` with the commit and run in the
+which writes them for one grade (``INTEGRATION_GRADE``, ``167mhz`` by default
+or ``150mhz``) to ``build/integration/GRADE/``, with the commit and run in the
 header of its summary.
 
 
@@ -215,54 +225,61 @@ own grid up to the block's pins comes on top of it and is the chip's to budget.
 The sign-off command feeds each level's supply pins along their whole length,
 which the chip can't do for the top, so we also analysed the top with the pins
 fed only where the chip can reach them. Our analysis runs at the typical
-corner with the full-load activity of the power check (section Power) and
-counts 186.8 mW in all, as the power check does. Each tile draws the 34.2 to
-34.4 mW that the same run gives it, the top's own cells 45.0 mW and the SRAMs
-4.4 mW. The sign-off command's own power check counted 199.1 mW for the top,
-with each tile at the 36.3 mW of its own run. All figures are from run
-flow-16.
+corner with the full-load activity of the power check at each grade, and
+counts the same total as the power check, split between the tiles, the top's
+own cells and the SRAMs as section Power gives it (211.3 mW at 167 MHz and
+190.2 mW at 150 MHz). The sign-off command's own power check counted 222.9 mW
+for the top and 41.0 mW for a tile at 167 MHz (217.4 and 37.2 mW at 150 MHz). Our figures are from release 1.3 (top of
+run flow-20, tiles of run flow-18). ``VDD`` is the worse rail in every row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 22 14 14 14
+   :widths: 30 16 13 13 14 14
 
    * - Feed
      - Analysis
-     - ``VDD``
-     - ``VSS``
-     - Worse rail
+     - ``VDD``, 167 MHz
+     - ``VSS``, 167 MHz
+     - ``VDD``, 150 MHz
+     - ``VSS``, 150 MHz
    * - tile pins along their length
      - sign-off, tile
-     - 0.072%
-     - 0.053%
-     - 0.072%
+     - 0.073%
+     - 0.055%
+     - 0.066%
+     - 0.049%
    * - top pins along their length
      - sign-off, top
-     - 0.230%
-     - 0.207%
-     - 0.230%
+     - 0.260%
+     - 0.234%
+     - 0.260%
+     - 0.234%
    * - top pins along their length
      - ours
-     - 0.25%
-     - 0.21%
-     - 0.25%
+     - 0.34%
+     - 0.26%
+     - 0.30%
+     - 0.23%
    * - top straps at both ends
      - ours
-     - 0.75%
-     - 0.74%
-     - 0.75%
+     - 0.91%
+     - 0.81%
+     - 0.82%
+     - 0.73%
    * - top straps at the west end only
      - ours
-     - 2.61%
-     - 2.55%
-     - 2.61%
+     - 2.96%
+     - 2.89%
+     - 2.67%
+     - 2.60%
 
-With the pins fed along their length our analysis gives a little more than
-sign-off (0.25% against 0.230%), since the two model the sources and the
-activity differently. The two rows below it come from the same analysis, so
-they compare with 0.25%. With both ends of every strap fed, the top takes 0.75%,
-within its 1.5%, and the block as a whole about 0.82% of its 3%. Fed from the
-west end alone, the top would take 2.61%, well over its share, so the chip
+The drop follows the power, so it is about 11% higher at 167 MHz. The rows of
+our analysis compare with each other, but not exactly with sign-off's, since
+the two model the sources and the activity differently. With both ends of
+every strap fed, the top takes 0.91% at 167 MHz, within its 1.5%, and the
+block as a whole takes that plus the tile's own drop (0.073% at 167 MHz, from
+the tile's sign-off) out of its 3%. Fed from the west end alone, the top would take
+2.96%, about twice its share and nearly the whole block's limit, so the chip
 must feed both ends.
 
 
@@ -285,25 +302,27 @@ belongs to the DAC interface.
 Clocks
 ======
 
-``clk`` enters at the west edge (479.22 um) and drives one ``sg13g2_buf_8``,
-the root of the tree, about 777 um east of the pin. The pin loads 118 fF at the
-slow corner, 109 fF of it wire. ``pclk`` enters among the APB pins
-(1,074.78 um), drives one ``sg13g2_buf_2`` and one clock gate about 640 um
-east of the pin and loads 100 fF. The block was timed with an ``sg13g2_buf_8`` driving each clock
-pin, which gives a 100 ps transition at the ``clk`` root buffer at the slow
-corner. The tree runs a trunk east along the middle of the core, on Metal4
-and Metal5 with double width and spacing, and reaches each tile's clock pin
-early by the tile's own insertion delay. Each
-SRAM clock pin has a buffer of its own on the branch that clocks it early
-enough for hold at its inputs, so most SRAMs are clocked well before the
-registers around them (1.045 to 2.652 ns at the slow corner, against the
-registers' mean of 2.499 ns). The ``pclk`` tree
-stays in the control column near the west edge.
+``clk`` enters at the west edge (479.22 um) and drives one ``sg13g2_buf_16``,
+the root of the tree, about 710 um east of the pin. The pin loads 109.7 fF at
+the slow corner, 93.5 fF of it wire. ``pclk`` enters among the APB pins
+(1,074.78 um), drives one ``sg13g2_buf_8`` and one clock gate about 550 um
+east of the pin and loads 111.5 fF, 98.7 fF of it wire. The block was timed
+with an ``sg13g2_buf_8`` driving each clock pin, which gives a transition of
+0.111 ns at the ``clk`` root buffer and 0.114 ns at the ``pclk`` one at the
+slow corner. The tree runs a trunk east along the middle of the core, on
+Metal4 and Metal5 with double width and spacing, and reaches each tile's clock
+pin early by the tile's own insertion delay. Each SRAM clock pin has a buffer
+of its own on the branch that clocks it early enough for hold at its inputs,
+so every SRAM is clocked well before the registers around it (1.080 to
+1.503 ns at the slow corner, against 2.270 ns for the top's registers). The
+``pclk`` tree stays in the control column near the west edge.
 
 The table gives the insertion delay from the pin to the clock pins of the
 registers, without OCV derate. The top holds 11,250 registers on ``clk`` (34
-of them spare flops) and 93 on ``pclk``, and each tile 3,557 (10 spare). The spread is the latest register less the
-earliest, over the top's and the tiles' registers together.
+of them spare flops) and 93 on ``pclk``, and each tile 3,557 (10 spare). The
+spread is the latest register less the earliest, over the top's and the
+tiles' registers together. Insertion does not depend on the grade, and the
+figures at 150 MHz are the same to the picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -316,53 +335,56 @@ earliest, over the top's and the tiles' registers together.
      - Spread (ns)
      - ``pclk`` registers, min, mean, max (ns)
    * - slow, 1.08 V, 125 °C
-     - 2.354, 2.499, 2.593
-     - 2.222, 2.298 to 2.355, 2.416
-     - 1.045 to 2.652
-     - 0.372
-     - 0.795, 0.814, 0.834
+     - 2.122, 2.270, 2.395
+     - 2.057, 2.165 to 2.201, 2.275
+     - 1.080 to 1.503
+     - 0.338
+     - 0.779, 0.795, 0.803
    * - typical, 1.20 V, 25 °C
-     - 1.456, 1.554, 1.609
-     - 1.374, 1.434 to 1.471, 1.510
-     - 0.641 to 1.630
-     - 0.235
-     - 0.493, 0.507, 0.520
+     - 1.326, 1.418, 1.491
+     - 1.283, 1.362 to 1.376, 1.423
+     - 0.653 to 0.932
+     - 0.208
+     - 0.485, 0.498, 0.502
    * - fast, 1.32 V, −40 °C
-     - 0.954, 1.019, 1.053
-     - 0.894, 0.942 to 0.961, 0.988
-     - 0.412 to 1.061
-     - 0.159
-     - 0.318, 0.330, 0.342
+     - 0.879, 0.935, 0.977
+     - 0.841, 0.899 to 0.906, 0.934
+     - 0.412 to 0.609
+     - 0.136
+     - 0.320, 0.328, 0.332
 
-The slowest transition at a ``clk`` sink is 0.100 ns at the slow corner,
-0.064 ns at the typical corner and 0.042 ns at the fast corner, without
-derate. Release 1.1 gave the top's registers 0.17 ns more insertion at the
-slow corner (2.665 ns mean), so the chip's tree must lead each instance by the
-new figures.
+The slowest transition at a ``clk`` sink is 0.101 ns at the slow corner,
+0.065 ns at the typical corner and 0.042 ns at the fast corner, without
+derate. Release 1.2 clocked the top's registers later (2.499 ns mean at the
+slow corner, 1.554 ns typical and 1.019 ns fast), so a chip tree built for
+release 1.2 leads each instance by 0.229 ns too much at the slow corner and
+must be balanced to the new figures.
 
-The chip's tree must give each instance the following.
+The chip's tree must give each instance the following, at either grade.
 
 - Every port budget counts from the block's mean register clock arrival (the
   written constraints name a register near it), not from the clock pin. The
   chip's registers that exchange data with an instance must therefore be
   clocked at about that time. The chip's tree reaches each instance's ``clk``
-  pin earlier than those registers by the mean insertion delay above
-  (2.499 ns at the slow corner), as the block's tree does for its tiles.
-  Whatever difference is left comes out of the port slacks in section Port
-  budgets.
+  pin earlier than those registers by the mean insertion delay of the top's
+  registers above (2.270 ns at the slow corner, 1.418 ns at the typical
+  corner and 0.935 ns at the fast corner), as the block's tree does for its
+  tiles. Whatever difference is left comes out of the port slacks in section
+  Port budgets, whose least at 167 MHz is +0.484 ns.
 - A driver of at least the strength of ``sg13g2_buf_8`` near each clock pin,
   or the insertion delay grows with the transition.
 - A 50% duty cycle, because the clock gates are latch-based and use the low
-  phase.
+  phase (3.0 ns at 167 MHz).
 - Jitter within the 200 ps setup and 50 ps hold uncertainty that the block
-  was closed with, on both clocks.
+  was closed with, on both clocks. The uncertainties are the same in ns at
+  both grades.
 
 The three instances share no path, so the skew between their clock pins costs
 the blocks nothing. It matters only for chip paths that reach several
 instances, such as a common strobe or APB bus, and for the alignment of the
 three bands' samples, which is the chip's. ``pclk`` is asynchronous to ``clk``
-at 50 MHz, and the block crosses between them inside. In scan shift both
-clocks run at 25 MHz.
+at 50 MHz at both grades, and the block crosses between them inside. In scan
+shift both clocks run at 25 MHz.
 
 
 Resets
@@ -399,24 +421,27 @@ starts both clocks and holds them for the longer of the two lengths (160 ns at
 and are undefined after power-up until the host writes them.
 
 The block's constraints bound each reset's delay from its pin to the
-registers that it reaches to one core period, with no hold check:
+registers that it reaches to one core period of the grade (``core_period``,
+6.0 ns at 167 MHz and 6.666 ns at 150 MHz), with no hold check. The hand-off
+SDC of each grade carries the number.
 
 .. code-block:: tcl
 
-   set_max_delay 6.666 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+   set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
    set_false_path -hold -from [get_ports {rst_n presetn}]
 
-Inside the block the slowest of these paths takes about 2.3 ns at the slow
-corner in mode ``func`` (slack +4.323 ns), and about 5.5 ns in mode ``shift``
-(slack +1.211 ns), where ``rst_n`` runs straight to every reset pin. A Liberty arc can't carry such a bound. The block's
-Liberty views time ``rst_n`` as an input with setup checks against ``clk`` and
-``pclk``, and ``presetn`` with one against ``pclk``, as if they were
-synchronous. The chip's SDC must therefore repeat the bound for every
-instance, with the same maximum delay that ignores clock latency and no hold
-check, on the path from the chip's reset source through the instance's
-``rst_n`` and ``presetn``. Against the Liberty view that path ends at the pin,
-and the chip's part of it has the remaining 4.3 ns, in mode ``shift``
-1.2 ns. In scan shift
+Inside the block the slowest of these paths takes about 2.0 ns at the slow
+corner in mode ``func`` (slack +4.005 ns at 167 MHz and +4.671 ns at
+150 MHz), and about 4.6 ns in mode ``shift`` (slack +1.396 ns and +2.062 ns),
+where ``rst_n`` runs straight to every reset pin. A Liberty arc can't carry
+such a bound. The block's Liberty views time ``rst_n`` as an input with setup
+checks against ``clk`` and ``pclk``, and ``presetn`` with one against
+``pclk``, as if they were synchronous. The chip's SDC must therefore repeat
+the bound for every instance, with the same maximum delay that ignores clock
+latency and no hold check, on the path from the chip's reset source through
+the instance's ``rst_n`` and ``presetn``. Against the Liberty view that path
+ends at the pin, and the chip's part of it has the remaining 4.0 ns at
+167 MHz (4.7 ns at 150 MHz), in mode ``shift`` 1.4 ns (2.1 ns). In scan shift
 ``test_mode`` passes both resets straight past their synchronizers, and the
 tester holds them released.
 
@@ -426,73 +451,87 @@ Port budgets
 
 The external delays are the specification's, with a minimum of 0 ns,
 counted from the mean register clock arrival as explained in section Clocks.
-Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF, except the
-element outputs, which carry 10 fF. The slacks were measured with both levels
-flat, 5% OCV, the hand-off SPEFs and the written constraints, in mode
-``func``, setup at the slow corner and hold at the fast corner. Any skew that
+They are the same at both grades. Inputs are driven by ``sg13g2_buf_4`` and
+outputs carry 20 fF, except the element outputs, which carry 10 fF. The slacks
+were measured with both levels flat, 5% OCV, the hand-off SPEFs and the
+written constraints of each grade, in mode ``func``, setup at the slow corner
+and hold at the fast corner. Hold does not depend on the grade. Any skew that
 the chip adds between its own interface registers and the block's mean
 arrival comes out of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 16 14 14
+   :widths: 17 29 16 13 13 12
 
    * - Interface
      - Ports
      - External (ns)
-     - Setup slack (ns)
+     - Setup slack, 167 MHz (ns)
+     - Setup slack, 150 MHz (ns)
      - Hold slack (ns)
    * - APB inputs
      - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
      - 8.0 (``pclk``)
-     - +9.117
-     - +0.125
+     - +9.152
+     - +9.152
+     - +0.101
    * - APB outputs
      - ``prdata``, ``pready``, ``pslverr``
      - 8.0 (``pclk``)
-     - +10.148
-     - +0.244
+     - +10.310
+     - +10.310
+     - +0.233
    * - Stream inputs
      - ``coef_valid``, ``coef_last``, ``coef_data``
      - 3.3
-     - +0.646
-     - +0.157
+     - +0.484
+     - +1.150
+     - +0.123
    * - Stream output
      - ``coef_ready``
      - 3.3
-     - +2.190
-     - +0.179
+     - +1.400
+     - +2.066
+     - +0.217
    * - Epoch strobe
      - ``epoch_strobe``
      - 2.7
-     - +2.564
-     - +0.169
+     - +2.077
+     - +2.743
+     - +0.113
    * - Element outputs
      - ``elem_valid``, ``elem_first``, ``elem_data``
      - 2.4
-     - +2.303
-     - +0.253
+     - +1.775
+     - +2.441
+     - +0.221
    * - Test inputs
      - ``scan_en``, ``test_mode``, ``scan_in``
      - 3.3
-     - +0.855
-     - +0.153
+     - +0.762
+     - +1.428
+     - +0.087
    * - Scan outputs
      - ``scan_out``
      - 3.3
-     - +1.182
-     - +0.155
+     - +0.512
+     - +1.178
+     - +0.222
    * - Resets
      - ``rst_n``, ``presetn``
-     - 6.666 at most, to the registers that take them
-     - +3.858
+     - one core period at most, to the registers that take them
+     - +4.005
+     - +4.671
      -
 
-In mode ``shift`` every port has 16 ns in and out of the 40 ns period, and the
-hold slacks are the same as in mode ``func``. Note that the stream and test
-inputs have the least setup margin of all the interfaces, so the DMA side must
-fit its launch and wire within the 3.3 ns budget with no more than about
-0.65 ns of clock skew.
+Every setup slack but those of the APB ports is 0.666 ns larger at 150 MHz,
+the difference of the periods. In mode ``shift`` every port has 16 ns
+in and out of the 40 ns period at either grade, and the hold slacks are the
+same as in mode ``func``. Note that at 167 MHz the stream inputs (+0.484 ns)
+and the scan outputs (+0.512 ns) have the least setup margin, followed by the
+test inputs (+0.762 ns), which also have the least hold margin (+0.087 ns).
+The DMA side must fit its launch and wire within the 3.3 ns budget with no
+more than about 0.48 ns of clock skew at 167 MHz (1.15 ns at 150 MHz).
 
 The element outputs come from the tiles' output registers at their east edges
 and pass one port buffer in the 16.32 um strip between the tiles and the east
@@ -501,7 +540,7 @@ element pins on Metal3 at the same height, so that each wire stays within the
 10 fF that the block was timed with. Its capture registers must meet the
 2.4 ns external delay, including their setup time and clock skew against the
 block's mean arrival, and their hold time at the fast corner must stay within
-the +0.253 ns of hold slack. ``elem_valid`` and ``elem_first`` leave only
+the +0.221 ns of hold slack. ``elem_valid`` and ``elem_first`` leave only
 beside element 0. A DAC interface that needs them beside every element must
 buffer them on its side, within the same 2.4 ns.
 
@@ -514,17 +553,18 @@ and opens every clock gate, and ``test_mode`` bypasses the reset synchronizers.
 Both are high throughout shift and low in functional mode. Shift runs at
 25 MHz on both clocks, with the port budgets of mode ``shift``. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks. The lengths
-come from the stitching reports of the flow-16 layout, and the spare flops
+come from the stitching reports of the layouts of runs flow-20 (top) and
+flow-18 (tiles), and they are the same as in release 1.2. The spare flops
 stand outside the chains.
 
 ``scan_en`` may change only on an edge of the 40 ns shift clock, within the
 16 ns input budget of mode ``shift``, which times its transition to every scan
 flop and clock gate. Its buffer tree inside is built for that rate, not for
-150 MHz, so the chip must hold it low in functional mode and never switch it
-while ``clk`` runs at 150 MHz. ``test_mode`` is held in every mode, so its
-transitions are timed nowhere. It picks the source of every reset, so the chip
-must switch it only while ``rst_n`` and ``presetn`` are asserted, when both
-sources are low.
+the core clock of either grade, so the chip must hold it low in functional
+mode and never switch it while ``clk`` runs at the core clock. ``test_mode``
+is held in every mode, so its transitions are timed nowhere. It picks the
+source of every reset, so the chip must switch it only while ``rst_n`` and
+``presetn`` are asserted, when both sources are low.
 
 .. list-table::
    :header-rows: 1
@@ -562,12 +602,17 @@ Power
 
 Power was measured at the typical corner (1.20 V, 25 °C) on the final netlists
 of both levels, with the typical SPEFs and the activity of three testbench
-workloads from gate-level simulation. Each workload streams back-to-back
-epochs of 1,640 ``clk`` cycles, with an update interval of 200 samples and an
-output shift of 9. Even channels are satellites and odd channels jammers, with
-amplitudes of 200 and more. The first epoch of every workload has all 16
-channels enabled, and the power window is the two epochs that follow it
-(3,280 cycles, from 16,500 ns).
+workloads from gate-level simulation, at the clock period of each grade
+(``make power``, into ``build/power/GRADE``). Each workload streams
+back-to-back epochs of 1,640 ``clk`` cycles, with an update interval of
+200 samples and an output shift of 9. Even channels are satellites and odd
+channels jammers, with amplitudes of 200 and more. The first epoch of every
+workload has all 16 channels enabled, and the power window holds the two
+epochs from just before the second strobe (3,280 cycles). The testbench sets
+up the first epoch over APB, whose clock stays at 20 ns, so the second strobe
+does not move in proportion to the core period. The window starts at
+15,390 ns at 167 MHz, 13 core cycles ahead of the strobe at 15,468 ns, and at
+16,500 ns at 150 MHz.
 
 - Full load enables all 16 channels in every epoch.
 - Quarter load enables channels 0 to 3 after the first epoch, so lanes 1 to 3
@@ -575,49 +620,113 @@ channels enabled, and the power window is the two epochs that follow it
 - Idle enables no channel after the first epoch. The clock tree up to the
   gates, the sequencer, the stream and the interval passes still run.
 
-The figures are from the power check (``make power``) of run flow-16 (release
-1.2), with the testbench of release 1.0, which later releases keep. The spare
-flops and their clock leaves take about 0.6 mW of full load, since their
-clocks run ungated. The SRAM
-figures rest on the kit's typical Liberty of the macro and are estimates. The
-specification limits idle standard-cell power to 15% and quarter-load power to
-40% of full load.
+The figures are from the power check of release 1.3 (top of run flow-20,
+tiles of run flow-18), with the testbench of release 1.0, which later
+releases keep and which takes its clock period from the grade. The spare
+flops and their clock leaves took about 0.6 mW of full load in release 1.2
+(a layout-tool estimate, not measured again), since their clocks run
+ungated. The SRAM figures rest on the kit's typical Liberty of the
+macro and are estimates. The specification limits idle standard-cell power to
+15% and quarter-load power to 40% of full load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 16 18 18
+   :widths: 12 14 14 14 12 17 17
 
-   * - Workload
+   * - Grade
+     - Workload
      - Standard cells (mW)
      - SRAMs, estimate (mW)
      - Total (mW)
      - Cells against full load
      - Total against full load
-   * - full load
-     - 182.3
+   * - 167 MHz
+     - full load
+     - 206.3
+     - 4.9
+     - 211.3
+     -
+     -
+   * -
+     - quarter load
+     - 73.6
+     - 3.2
+     - 76.8
+     - 35.7% (limit 40%)
+     - 36.4% (limit 40%)
+   * -
+     - idle
+     - 21.2
+     - 2.7
+     - 23.9
+     - 10.3% (limit 15%)
+     - 11.3%
+   * - 150 MHz
+     - full load
+     - 185.7
      - 4.4
-     - 186.8
+     - 190.2
      -
      -
-   * - quarter load
-     - 66.8
+   * -
+     - quarter load
+     - 66.2
      - 2.9
-     - 69.7
-     - 36.6% (limit 40%)
-     - 37.3% (limit 40%)
-   * - idle
-     - 19.9
+     - 69.1
+     - 35.7% (limit 40%)
+     - 36.4% (limit 40%)
+   * -
+     - idle
+     - 19.1
      - 2.4
-     - 22.3
-     - 10.9% (limit 15%)
-     - 11.9%
+     - 21.5
+     - 10.3% (limit 15%)
+     - 11.3%
 
-At full load one instance draws 186.8 mW, about 156 mA from 1.2 V, so the
-three instances draw about 0.56 W at the typical corner. The sign-off
-command's power check, with its own activity, counted 199.1 mW. The clock
-network takes 69.4 mW of the full load (37%), as the design plan's Clocking
-section details. Power at the
-slow and fast corners was not measured. The activity comes from zero-delay
+Both grades run the same cycles, so power follows the clock's rate and the
+ratios are the same at both. At 167 MHz and full load one instance draws
+211.3 mW, about 176 mA from 1.2 V, so the three instances draw about 0.63 W
+at the typical corner. Each tile takes 39.1 to 39.4 mW of it, the top's own
+cells 49.2 mW and the SRAMs 4.9 mW. At 150 MHz an instance draws 190.2 mW
+(about 158 mA, 0.57 W for three), each tile 35.2 to 35.5 mW and the top's own
+cells 44.3 mW. Release 1.2 drew 186.8 mW at 150 MHz (run flow-16). The
+sign-off command's power check, with its own activity, counted 222.9 mW at
+167 MHz and 217.4 mW at 150 MHz; the difference from ours was not traced.
+
+At the typical corner the clock network takes 37.0% of the full load at both
+grades (``make clock-figures`` with ``CLOCK_GRADE`` set to each grade, on the
+same layouts). The SRAMs' clock pins are counted outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock network at full load
+     - 167 MHz (mW)
+     - 150 MHz (mW)
+   * - tree cells
+     - 42.3
+     - 38.1
+   * - clock gates
+     - 3.0
+     - 2.7
+   * - registers' clock pins
+     - 32.7
+     - 29.5
+   * - in all
+     - 78.1
+     - 70.3
+   * - of which the top's own cells
+     - 21.3
+     - 19.2
+   * - of which each tile
+     - 14.2
+     - 12.8
+   * - SRAMs' clock pins, not in the total
+     - 4.7
+     - 4.2
+
+The power check measured no other corner. The activity comes from zero-delay
 simulation, so glitch power is left out.
 
 
@@ -641,6 +750,12 @@ Hand-off views
 serve flat timing and LVS of the hierarchy, and its abstract and Liberty views
 are the ones that the top was built with. Every view but the GDS names in its
 header the commit and the run that made it.
+
+The SDC views are written for each mode and grade (``LEVEL_MODE_GRADE.sdc``,
+the tile's likewise). They differ in the period of ``clk`` and in the bounds on
+the crossings and resets, one core period each. The GDS, LEF, Liberty, SPEF
+and netlists are single and serve both grades. The Liberty views hold no
+period, so they are the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -674,17 +789,21 @@ header the commit and the run that made it.
      - ``wfs_slow.spef``, ``wfs_typ.spef``, ``wfs_fast.spef``
      - extracted parasitics at the three corners
    * - SDC
-     - ``wfs_func.sdc``, ``wfs_shift.sdc``
-     - the constraints of mode ``func`` and mode ``shift``, written against
-       the extracted layout, with the reference register of the port budgets
-       named
+     - ``wfs_func_167mhz.sdc``, ``wfs_func_150mhz.sdc``,
+       ``wfs_shift_167mhz.sdc``, ``wfs_shift_150mhz.sdc``
+     - the constraints of mode ``func`` and mode ``shift`` at each grade,
+       written against the extracted layout, with the reference register of
+       the port budgets named
 
 ``make handoff-check`` compares each level's Liberty views with its routed
-layout's own timing at the ports, at every corner: setup and hold at the
-inputs, clock to output and the clock's insertion. On run flow-15 it passed on
-both levels, within 8 ps at every port of the tile and 23 ps at the top. Since
-every input's buffer now stands at its pin, the tile's inputs load their
-drivers with one gate, and the view's lumped pin loads agree with the layout.
+layout's own timing at the ports, at every corner and at both grades: setup
+and hold at the inputs, clock to output and the clock's insertion. On run
+flow-15 it passed on both levels, within 8 ps at every port of the tile and
+23 ps at the top. On release 1.3 (flow-18 and flow-20) it passed on both
+levels at both grades, 123 rows in the tile and 171 at the top with none
+outside its bounds, and the views are the same at both grades. Since every input's buffer now stands at its pin, the tile's
+inputs load their drivers with one gate, and the view's lumped pin loads
+agree with the layout.
 The top's views give ``scan_en`` and ``test_mode`` the arcs of any input,
 for the chip to constrain as sections Scan and Resets describe.
 
@@ -716,20 +835,23 @@ layout), times them again, and changes the metal masks alone.
 
 Each metal-only release also raises the revision, bits 7:0 of ``ID``, by
 moving each changed bit from its tie-low to its tie-high cell or back.
-Release 1.2 reads 0x01 (``ID`` = 0x57460401), as releases 1.0 and 1.1 did, so
-software that must know whether a fix is in reads the revision, not the
-release's name.
+Releases 1.2 and 1.3 read 0x01 (``ID`` = 0x57460401), as releases 1.0 and 1.1
+did, so software that must know whether a fix is in reads the revision, not
+the release's name. Both grades share the revision, since they share the
+layout. A fix description names cells and nets of one synthesis and
+placement: release 1.3's netlist, synthesized at 6.0 ns, renamed those of the
+trial fix, which was mapped again (plan, section ECO procedure).
 
 Sign-off and what it left out
 =============================
 
-Run flow-16 gave SIGNOFF PASS on the tile and on the top with the sign-off
-command's record option, and the project's own scripts passed on it. The
-release run of release 1.2, on its own clean checkout, is recorded in the run
-record with its verdicts, as are those of releases 1.1 (commit 8340f88, run
-flow-15) and 1.0. Release 1.0 (commit 08dcd5f,
-run flow-9) stays signed off on its own layout, which its commit still
-builds.
+Runs flow-18 (tile) and flow-20 (top) gave SIGNOFF PASS on the tile and on
+the top at both grades, four configurations, with the sign-off command's
+record option, and the project's own scripts passed on them. The release run
+of release 1.3, on its own clean checkout, is recorded in the run record with
+its verdicts, as are those of releases 1.2 (commit 7b0f724, run flow-16), 1.1
+(commit 8340f88, run flow-15) and 1.0 (commit 08dcd5f, run flow-9), each of
+which stays signed off on its own layout at 150 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -745,8 +867,9 @@ builds.
    * - Timing
      - setup and hold in modes ``func`` and ``shift`` at the slow and fast
        corners, with extracted parasitics and 5% OCV, port budgets, clocks
-       and exceptions, and flat timing of the top with its tiles (setup
-       +0.296 ns, hold +0.080 ns)
+       and exceptions, and flat timing of the top with its tiles at both
+       grades (``make flat-timing``, setup +0.472 ns at 167 MHz and +1.138 ns
+       at 150 MHz, hold +0.070 ns)
    * - Electrical
      - slew, capacitance and fanout
    * - Layout
@@ -776,8 +899,9 @@ These were not checked, or only in part:
   section Supply and power grid.
 - Power and IR drop were analysed at the typical corner only. Glitch power is
   not modelled, and SRAM power is an estimate from the macro's typical Liberty.
-- The least hold slack at the fast corner is +0.075 ns in the tile and
-  +0.094 ns at the top, and +0.080 ns in flat timing.
+- The least hold slack at the fast corner is +0.068 ns in the tile and
+  +0.060 ns at the top, and +0.070 ns in flat timing, the same at both
+  grades.
 - The trial metal-only ECO was signed off without power and IR drop, whose
   workload is the locked testbench, which fails on it at the ``ID`` read.
   A fix inside the tile has not been tried.
