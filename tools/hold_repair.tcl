@@ -6,3 +6,9 @@
 proc repair_hold_misses {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
 }
+
+# options of the repair after global routing (flow/grt_repair.tcl), with the
+# same effect on hold; with OpenROAD this returns none
+proc hold_repair_options {} {
+  return {-hold_missed_only}
+}
