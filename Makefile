@@ -66,7 +66,7 @@ place_inputs = build/$(1)/floorplan.odb flow/$(1).mk flow/$(1)_pins.tcl $(wildca
   flow/pre_resize.tcl flow/scan_enable_tree.tcl flow/input_buffers.tcl flow/share_ties.tcl $(timing_inputs)
 cts_inputs = build/$(1)/placed.odb flow/$(1).mk flow/post_cts.tcl $(if $(filter wfs,$(1)),flow/scan_reorder.tcl) $(wildcard flow/$(1)_cts.tcl flow/$(1)_post_cts.tcl) \
   $(timing_inputs)
-grt_inputs = build/$(1)/cts.odb flow/$(1).mk flow/$(1)_route.tcl $(timing_inputs)
+grt_inputs = build/$(1)/cts.odb flow/$(1).mk flow/$(1)_route.tcl flow/grt_repair.tcl tools/hold_repair.tcl $(timing_inputs)
 route_inputs = build/$(1)/grt.odb flow/$(1).mk flow/read_extracted.tcl $(wildcard flow/$(1)_eco.tcl) \
   $(if $(filter wfs,$(1)),tools/hold_repair.tcl) $(timing_inputs)
 final_inputs = build/$(1)/routed.odb flow/$(1).mk $(if $(filter wfs,$(1)),build/wfs_tile/final.gds)

@@ -104,6 +104,11 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/wfs_route.tcl
+# Repair after global routing aims 0.1 ns short of the limit. Global
+# routes read the worst paths 0.15 to 0.45 ns slower than extraction does
+# (run flow-20), and repair to the full margin there added 798 buffers on
+# 388 decode nets of the lanes for 0.56 ns that detailed routing gives back.
+export GRT_SETUP_SLACK_MARGIN = -0.1
 
 # hold repair once more on the routed layout, with extracted wires
 export POST_DETAIL_ROUTE_TCL = $(ROOT)/flow/wfs_eco.tcl

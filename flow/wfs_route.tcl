@@ -83,3 +83,5 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 21 "scan_en tree nets held as they are: $held"
+
+source [file join [file dirname [info script]] grt_repair.tcl]

@@ -30,11 +30,4 @@ foreach net [$block getNets] {
 }
 utl::info FLW 22 "scan_en tree nets held as they are: $held"
 
-# Repair after global routing aims at GRT_SETUP_SLACK_MARGIN rather than the
-# flow's setup margin: wires estimated on global routes read slower here than
-# the extracted ones that sign-off reads, so repairing to the full margin
-# only adds cells.
-if {[info exists ::env(GRT_SETUP_SLACK_MARGIN)]} {
-  set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
-  utl::info FLW 23 "setup repair after global routing aims at $::env(SETUP_SLACK_MARGIN) ns"
-}
+source [file join [file dirname [info script]] grt_repair.tcl]
