@@ -51,6 +51,8 @@ export SPARE_PITCH = 320 193
 export SPARE_CLOCK = clk
 export SPARE_REACH = 380
 export PRE_RESIZE_TCL = $(ROOT)/flow/pre_resize.tcl
+# the weight bus from its register to the 33 loads of each bit across the lanes
+export BUS_TREES = weight_data
 export POST_RESIZE_TCL = $(ROOT)/flow/share_ties.tcl
 
 # clock tree
