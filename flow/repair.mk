@@ -26,14 +26,20 @@ repair-cells: $(repair_inputs) flow/repair_cells.tcl scripts/repair_summary.py
 	python3 scripts/repair_summary.py $(foreach l,$(LEVELS),$(REPAIR_TO)/$(l)_$(repair_last).csv) > $(REPAIR_TO)/summary.txt; \
 	  status=$$?; cat $(REPAIR_TO)/summary.txt; exit $$status
 
-# the summary on a tile list whose first row lost a field, which it must fail
+# The summary on two spoiled tile lists, which it must fail: one whose
+# first row lost a field, and one whose weight bus went under another name.
 repair-cells-bad: $(REPAIR_TO)/wfs_tile_$(repair_last).csv
 	rm -rf $(REPAIR_TO)/bad && mkdir -p $(REPAIR_TO)/bad
-	sed '4s/,[^,]*$$//' $< > $(REPAIR_TO)/bad/wfs_tile.csv
-	if python3 scripts/repair_summary.py $(REPAIR_TO)/bad/wfs_tile.csv > $(REPAIR_TO)/bad/result.log; then exit 1; fi
-	cat $(REPAIR_TO)/bad/result.log
-	grep -q '^FAIL  .* line 4: 15 fields, 16 expected' $(REPAIR_TO)/bad/result.log
-	@echo "the repair summary failed on its spoiled input"
+	sed '4s/,[^,]*$$//' $< > $(REPAIR_TO)/bad/field.csv
+	sed 's/weight_data/weight_word/g; s/wgt_/wt_/g' $< > $(REPAIR_TO)/bad/weight.csv
+	@for spoiled in field weight; do \
+	  if python3 scripts/repair_summary.py $(REPAIR_TO)/bad/$$spoiled.csv > $(REPAIR_TO)/bad/$$spoiled.log; then \
+	    echo "the repair summary passed $$spoiled.csv"; exit 1; fi; \
+	  cat $(REPAIR_TO)/bad/$$spoiled.log; \
+	done
+	grep -q '^FAIL  .* line 4: 17 fields, 18 expected' $(REPAIR_TO)/bad/field.log
+	grep -qx 'FAIL  wfs_tile: no root net of the weight bus' $(REPAIR_TO)/bad/weight.log
+	@echo "the repair summary failed on both spoiled inputs"
 
 # scan_en's latest arrival at the scan flops and clock gates of each level, at
 # the slow corner of the build in REPAIR_FROM

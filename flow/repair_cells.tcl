@@ -43,10 +43,25 @@ proc is_repair {inst} {
   regexp $::repair_names [$inst getName]
 }
 
-# The scan enable tree and the ports' own buffers are no repair, but a root
-# lies behind them, at the port.
+# The planned trees, the ports' own buffers and the plain buffers and
+# inverters of the netlist are no repair, but a root lies behind them. Clock
+# tree cells stop the trace, and spare cells drive nothing.
+set ::tree_names {^(scan_en|[A-Za-z]\w*_\d+)_tree(_inverted)?_(\d+|inverter)$}
+
+proc is_tree {inst} {
+  regexp $::tree_names [$inst getName]
+}
+
 proc is_passed {inst} {
-  expr {[is_repair $inst] || [regexp {^(scan_en_tree_\d+|input_\w+)$} [$inst getName]]}
+  if {[is_repair $inst] || [is_tree $inst] || [regexp {^input_\w+$} [$inst getName]]} {
+    return 1
+  }
+  if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+      || [regexp {^(clkbuf|clkload|sram_clock|spare_)} [$inst getName]]} {
+    return 0
+  }
+  set output [signal_pin $inst 1]
+  expr {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"}
 }
 
 proc signal_pin {inst output} {
@@ -58,16 +73,20 @@ proc signal_pin {inst output} {
   error "[$inst getName]: no [expr {$output ? "output" : "input"}] pin"
 }
 
-# root of a net: back through repair cells to the first other driver
+# root of a net: back through passed cells to the first other driver
 proc root_net {net} {
   for {set step 0} {$step < 100} {incr step} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_passed [$driver getInst]]} {
       return $net
     }
-    set net [[signal_pin [$driver getInst] 0] getNet]
+    set input [[signal_pin [$driver getInst] 0] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
   }
-  error "[$net getName]: no driver within 100 repair cells"
+  error "[$net getName]: no driver within 100 passed cells"
 }
 
 # Driver of a root net, its master, and what drives each of the driver's
@@ -95,7 +114,7 @@ proc driver_of {net} {
   return {none none {}}
 }
 
-# Sinks of a root net through its repair cells, by kind, and the
+# Sinks of a root net through its passed cells, by kind, and the
 # half-perimeter of their bounding box
 proc root_figures {net} {
   set kinds [dict create reset 0 scan_en 0 clock_gate 0 macro 0 port 0 data 0]
@@ -155,40 +174,82 @@ proc root_figures {net} {
   return [list $sinks [format %.1f $span] {*}[dict values $kinds]]
 }
 
+# bus of a register or port, without escapes, bit or cell suffix
+proc bus_name {name} {
+  regsub {\$.*$} [string map {\\ {}} $name] {} name
+  regsub {\[[0-9]+\]$} $name {} name
+  return $name
+}
+
+# Registers, input ports and macros in the combinational fan-in of a root
+# net, by bus, so that the summary can tell the logic that the net belongs
+# to. A cone of more than 5000 cells is given as wide.
+proc source_buses {net} {
+  set buses [dict create]
+  set seen [dict create]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    set driver [$current getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} {
+          dict set buses [bus_name [$bterm getName]] 1
+        }
+      }
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $seen $inst]} {
+      continue
+    }
+    dict set seen $inst 1
+    if {[dict size $seen] > 5000} {
+      return wide
+    }
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      dict set buses [bus_name [$inst getName]] 1
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  join [lsort [dict keys $buses]] {;}
+}
+
 set out [open $::env(REPAIR_LIST) w]
 puts $out "# level $::env(REPAIR_LEVEL) stage $::env(REPAIR_STAGE) database [file normalize $::env(REPAIR_ODB)]"
 puts $out "# limits $limits"
-puts $out "name,master,area_um2,first_stage,root_net,root_driver,driver_master,driver_inputs,sinks,span_um,reset,scan_en,clock_gate,macro,port,data"
+puts $out "name,master,area_um2,first_stage,root_net,root_driver,driver_master,driver_inputs,sinks,span_um,reset,scan_en,clock_gate,macro,port,data,sources,origin"
 
+# repair cells, then the planned trees' own buffers
 set roots [dict create]
-set count 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![is_repair $inst]} {
-    continue
-  }
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  set stage [expr {[dict exists $first_stage $name] ? [dict get $first_stage $name] : $::env(REPAIR_STAGE)}]
+set counts {repair 0 tree 0}
+foreach {origin selected} {repair is_repair tree is_tree} {
+  foreach inst [$block getInsts] {
+    if {![$selected $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set stage [expr {[dict exists $first_stage $name] ? [dict get $first_stage $name] : $::env(REPAIR_STAGE)}]
 
-  set net [root_net [[signal_pin $inst 0] getNet]]
-  set net_name [$net getName]
-  if {![dict exists $roots $net_name]} {
-    dict set roots $net_name [concat [driver_of $net] [root_figures $net]]
-  }
-  set fields [list $name [$master getName] [format %.4f $area] $stage $net_name {*}[dict get $roots $net_name]]
-  if {[string first , [join $fields]] >= 0} {
-    error "$name: a comma in its fields"
-  }
-  puts $out [join $fields ,]
-  incr count
-}
-# the scan enable tree's own buffers, which are no repair
-set tree 0
-foreach inst [$block getInsts] {
-  if {[regexp {^scan_en_tree_\d+$} [$inst getName]]} {
-    incr tree
+    set net [root_net [[signal_pin $inst 0] getNet]]
+    set net_name [$net getName]
+    if {![dict exists $roots $net_name]} {
+      dict set roots $net_name [concat [driver_of $net] [root_figures $net] [list [source_buses $net]]]
+    }
+    set fields [list $name [$master getName] [format %.4f $area] $stage $net_name {*}[dict get $roots $net_name] $origin]
+    if {[string first , [join $fields]] >= 0} {
+      error "$name: a comma in its fields"
+    }
+    puts $out [join $fields ,]
+    dict incr counts $origin
   }
 }
-puts $out "# cells $count root_nets [dict size $roots] scan_en_tree $tree"
+puts $out "# cells [dict get $counts repair] tree_buffers [dict get $counts tree] root_nets [dict size $roots]"
 close $out

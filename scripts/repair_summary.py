@@ -7,15 +7,42 @@ import re
 import sys
 
 COLUMNS = ("name,master,area_um2,first_stage,root_net,root_driver,driver_master,driver_inputs,"
-           "sinks,span_um,reset,scan_en,clock_gate,macro,port,data").split(",")
+           "sinks,span_um,reset,scan_en,clock_gate,macro,port,data,sources,origin").split(",")
 COUNTS = ("sinks", "reset", "scan_en", "clock_gate", "macro", "port", "data")
 STAGES = ("floorplan", "placed", "cts", "grt", "routed", "final")
-KINDS = ("fanout", "wire length", "transition/capacitance", "setup", "hold", "port buffers")
+KINDS = ("slew", "capacitance", "fanout", "wire length", "setup", "hold", "port buffers")
+CLASSES = ("channel-sample bus", "weight bus", "scan_en", "resets", "tile arithmetic", "rest")
 
-# kind of a cell added after the clock tree's repairs, by its prefix
-LATE_KINDS = {"rebuffer": "setup", "split": "setup", "fanout": "fanout", "wire": "wire length",
-              "max_length": "wire length", "load_slew": "transition/capacitance",
-              "max_cap": "transition/capacitance"}
+REPAIR_NAME = re.compile(r"(rebuffer|split|wire|max_cap|max_length|load_slew|fanout|hold|input|output)\d+")
+TREE_NAME = re.compile(r"(scan_en|[A-Za-z]\w*_\d+)_tree(_inverted)?_(\d+|inverter)")
+
+# Kind by prefix, at every stage. A rebuffer or split cell repairs setup
+# after placement, and at placement what its root net breaks.
+PREFIX_KINDS = {"input": "port buffers", "output": "port buffers", "hold": "hold", "load_slew": "slew",
+                "max_cap": "capacitance", "fanout": "fanout", "wire": "wire length", "max_length": "wire length"}
+SETUP_PREFIXES = ("rebuffer", "split")
+
+# bus nets of each level, by the root net's name without backslashes
+BUSES = {
+    "wfs_tile": {
+        "channel-sample bus": re.compile(r"smp_"),
+        "weight bus": re.compile(r"weight_data\[|wgt_"),
+    },
+    "wfs": {
+        "channel-sample bus": re.compile(r"gen_lane\[\d+\]\.u_lane\.lane_|gen_spine\[\d+\]\.u_spine\.smp_"),
+        "weight bus": re.compile(r"u_weight_unit\.u_compute\.wgt_|gen_spine\[\d+\]\.u_spine\.wgt_"),
+    },
+}
+
+# registers of a tile lane whose outputs are multiplier or adder operands
+ARITHMETIC = re.compile(r"g_lane\[\d+\]\.u_lane\.(g_channel\[\d+\]\.last_[iq]|sample_[iq][012]|difference_[iq]1"
+                        r"|frac1|step_[iq]2|delayed_[iq]3|weight_[iq]3|part_(ii|qq|iq|qi)4|product_[iq]5)")
+
+# classes that every list of the level must show
+REQUIRED = {
+    "wfs_tile": ("channel-sample bus", "weight bus", "scan_en", "tile arithmetic"),
+    "wfs": ("channel-sample bus", "weight bus", "scan_en"),
+}
 
 
 def fail(message):
@@ -24,7 +51,7 @@ def fail(message):
 
 
 def read_list(path):
-    """Header fields and rows of one level's list of repair cells."""
+    """Header fields and rows of one level's list of repair cells and tree buffers."""
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -42,6 +69,8 @@ def read_list(path):
                 fail(f"{path}: unparsed limits line")
     if "level" not in header or "limits" not in header:
         fail(f"{path}: no level or limits line")
+    if header["level"] not in BUSES:
+        fail(f"{path}: unknown level {header['level']}")
     missing = {"max_transition", "max_capacitance", "max_fanout", "wire_resistance",
                "wire_capacitance"} - header["limits"].keys()
     if missing:
@@ -52,10 +81,13 @@ def read_list(path):
     rows = []
     for number, fields in enumerate(csv.reader(lines[3:]), start=4):
         if fields and fields[0].startswith("# cells"):
-            match = re.match(r"# cells (\d+) root_nets \d+ scan_en_tree (\d+)$", fields[0])
-            if not match or int(match.group(1)) != len(rows):
-                fail(f"{path}: the closing line counts {fields[0]}, the list holds {len(rows)} cells")
-            header["scan_en_tree"] = int(match.group(2))
+            match = re.fullmatch(r"# cells (\d+) tree_buffers (\d+) root_nets (\d+)", ",".join(fields))
+            repair = sum(row["origin"] == "repair" for row in rows)
+            if not match or (int(match.group(1)), int(match.group(2))) != (repair, len(rows) - repair):
+                fail(f"{path}: the closing line counts {','.join(fields)}, the list holds {repair} repair "
+                     f"cells and {len(rows) - repair} tree buffers")
+            if number != len(lines):
+                fail(f"{path} line {number + 1}: a line after the closing line")
             return header, rows
         if len(fields) != len(COLUMNS):
             fail(f"{path} line {number}: {len(fields)} fields, {len(COLUMNS)} expected")
@@ -69,6 +101,10 @@ def read_list(path):
             fail(f"{path} line {number}: unparsed number")
         if row["first_stage"] not in STAGES:
             fail(f"{path} line {number}: unknown stage {row['first_stage']}")
+        pattern = {"repair": REPAIR_NAME, "tree": TREE_NAME}.get(row["origin"])
+        if not pattern or not pattern.fullmatch(row["name"]):
+            fail(f"{path} line {number}: {row['name']} is no {row['origin']} cell")
+        row["root"] = row["root_net"].replace("\\", "")
         rows.append(row)
     fail(f"{path}: no closing line, the list is cut short")
 
@@ -92,31 +128,45 @@ def prefix_of(name):
 
 def kind_of(row, wire_limit, fanout_limit):
     prefix = prefix_of(row["name"])
-    if prefix in ("input", "output"):
-        return "port buffers"
-    if prefix == "hold":
-        return "hold"
+    if prefix in PREFIX_KINDS:
+        return PREFIX_KINDS[prefix]
+
+    # Placement's rebuffers carry no mark of what they mended, so the root
+    # net decides. Macro pins take a far sharper slew limit than the kit's
+    # default, and a net within every limit was buffered for its delay.
     if row["first_stage"] == "placed":
         if row["sinks"] > fanout_limit:
             return "fanout"
         if row["span_um"] > wire_limit:
             return "wire length"
-        return "transition/capacitance"
-    if row["first_stage"] in ("floorplan", "cts"):
+        if row["macro"]:
+            return "slew"
         return "setup"
-    if prefix not in LATE_KINDS:
+    if prefix not in SETUP_PREFIXES:
         fail(f"{row['name']}: no kind for prefix {prefix}")
-    return LATE_KINDS[prefix]
+    return "setup"
 
 
-def class_of(row, fanout_limit):
+def class_of(row, level):
+    for group, pattern in BUSES[level].items():
+        if pattern.match(row["root"]):
+            return group
     if 2 * row["scan_en"] > row["sinks"]:
         return "scan_en"
     if 2 * row["reset"] > row["sinks"]:
-        return f"reset {row['root_net']}"
-    if row["sinks"] > fanout_limit:
-        return "high fanout"
-    return "other"
+        return "resets"
+
+    # An operand register, or logic whose fan-in holds operand registers only,
+    # such as the multipliers' operand recoding and partial products
+    sources = row["sources"].split(";")
+    if level == "wfs_tile" and row["sources"] and all(ARITHMETIC.fullmatch(source) for source in sources):
+        return "tile arithmetic"
+    return "rest"
+
+
+def bus_of(root):
+    match = re.fullmatch(r"(.*)\[\d+\]", root)
+    return match.group(1) if match else root
 
 
 def buffer_floor(sinks, fanout_limit):
@@ -126,6 +176,11 @@ def buffer_floor(sinks, fanout_limit):
     (B + 1) F >= N + B.
     """
     return max(0, math.ceil((sinks - fanout_limit) / (fanout_limit - 1)))
+
+
+def value_range(values):
+    low, high = min(values), max(values)
+    return str(low) if low == high else f"{low}-{high}"
 
 
 def table(title, head, lines):
@@ -141,14 +196,18 @@ def table(title, head, lines):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lists", nargs="+", help="list of repair cells of one level and stage")
-    parser.add_argument("--top", type=int, default=20, help="root nets to list for each level")
+    parser.add_argument("--top", type=int, default=15, help="root nets to list for each level")
+    parser.add_argument("--buses", type=int, default=12,
+                        help="buses of the other classes to list for each level, by buffers above the floor")
     args = parser.parse_args()
 
     levels = []
     for path in args.lists:
         header, rows = read_list(path)
-        if not rows:
+        if not any(row["origin"] == "repair" for row in rows):
             fail(f"{path}: empty table, no repair cells")
+        if header["level"] in [other["level"] for other, _ in levels]:
+            fail(f"{path}: level {header['level']} listed twice")
         levels.append((header, rows))
     names = [header["level"] for header, _ in levels]
 
@@ -158,73 +217,104 @@ def main():
         wire_limit, by_capacitance, by_slew = wire_length_limit(limits)
         header["fanout_limit"] = fanout_limit
         for row in rows:
-            row["kind"] = kind_of(row, wire_limit, fanout_limit)
-            row["class"] = class_of(row, fanout_limit)
-        print(f"{header['level']}: {len(rows)} repair cells in {header['database']}, "
-              f"wire-length threshold {wire_limit:.0f} um (capacitance {by_capacitance:.0f} um, "
-              f"slew {by_slew:.0f} um), fanout limit {fanout_limit}")
+            row["class"] = class_of(row, header["level"])
+            if row["origin"] == "repair":
+                row["kind"] = kind_of(row, wire_limit, fanout_limit)
+        for group in REQUIRED[header["level"]]:
+            if not any(row["class"] == group for row in rows):
+                fail(f"{header['level']}: no root net of the {group}")
+        repair = [row for row in rows if row["origin"] == "repair"]
+        header["repair"] = repair
+        print(f"{header['level']}: {len(repair)} repair cells and {len(rows) - len(repair)} planned tree buffers "
+              f"in {header['database']}, wire-length threshold {wire_limit:.0f} um (capacitance "
+              f"{by_capacitance:.0f} um, slew {by_slew:.0f} um), fanout limit {fanout_limit}")
     print()
 
-    # kind, and first stage with prefix
-    def cells_and_area(select):
+    def cells_and_area(select, nets=False):
         line = []
-        for _, rows in levels:
-            chosen = [row for row in rows if select(row)]
+        for header, _ in levels:
+            chosen = [row for row in header["repair"] if select(row)]
+            if nets:
+                line.append(len({row["root_net"] for row in chosen}))
             line += [len(chosen), f"{sum(row['area_um2'] for row in chosen):.0f}"]
         return line
 
+    # kind
     head = ["kind"] + [f"{name} {column}" for name in names for column in ("cells", "area um2")]
     lines = [[kind] + cells_and_area(lambda row, kind=kind: row["kind"] == kind) for kind in KINDS]
     lines.append(["total"] + cells_and_area(lambda row: True))
     table("Repair cells by kind", head, lines)
 
-    pairs = sorted({(row["first_stage"], prefix_of(row["name"])) for _, rows in levels for row in rows},
-                   key=lambda pair: (STAGES.index(pair[0]), pair[1]))
-    lines = [[f"{stage} {prefix}"] + cells_and_area(
-        lambda row, stage=stage, prefix=prefix: (row["first_stage"], prefix_of(row["name"])) == (stage, prefix))
-        for stage, prefix in pairs]
-    table("Repair cells by first stage and prefix", ["stage prefix"] + head[1:], lines)
-
     # class of the root net
-    classes = ["scan_en"] + sorted({row["class"] for _, rows in levels for row in rows
-                                    if row["class"].startswith("reset ")}) + ["high fanout", "other"]
     head = ["root net class"] + [f"{name} {column}" for name in names for column in ("nets", "cells", "area um2")]
-    lines = []
-    for group in classes:
-        line = [group]
-        for _, rows in levels:
-            chosen = [row for row in rows if row["class"] == group]
-            line += [len({row["root_net"] for row in chosen}), len(chosen),
-                     f"{sum(row['area_um2'] for row in chosen):.0f}"]
-        lines.append(line)
+    lines = [[group] + cells_and_area(lambda row, group=group: row["class"] == group, nets=True)
+             for group in CLASSES]
+    lines.append(["total"] + cells_and_area(lambda row: True, nets=True))
     table("Repair cells by the class of their root net", head, lines)
 
-    # scan_en and reset trees against the fanout floor
+    # kind by class
+    lines = []
+    for header, _ in levels:
+        for kind in KINDS + ("total",):
+            chosen = [row for row in header["repair"] if kind in (row["kind"], "total")]
+            lines.append([header["level"], kind] + [sum(row["class"] == group for row in chosen) for group in CLASSES]
+                         + [len(chosen)])
+    table("Repair cells by kind and class", ["level", "kind"] + list(CLASSES) + ["total"], lines)
+
+    # Buses against the fanout floor. The bus classes, scan_en and the resets
+    # are listed whole, the others by their buffers above the floor.
     lines = []
     for header, rows in levels:
-        trees = {}
+        buses = {}
         for row in rows:
-            if row["class"] == "scan_en" or row["class"].startswith("reset "):
-                trees.setdefault(row["root_net"], []).append(row)
-        for net, chosen in sorted(trees.items(), key=lambda item: -len(item[1])):
+            buses.setdefault(bus_of(row["root"]), []).append(row)
+        whole, others = [], []
+        for bus, chosen in sorted(buses.items()):
+            bits = {row["root"]: row for row in chosen}.values()
+            floor = sum(buffer_floor(row["sinks"], header["fanout_limit"]) for row in bits)
+            tree = sum(row["origin"] == "tree" for row in chosen)
             first = chosen[0]
-            floor = buffer_floor(first["sinks"], header["fanout_limit"])
-            hold = sum(row["kind"] == "hold" for row in chosen)
-            own = header["scan_en_tree"] if first["class"] == "scan_en" else 0
-            cells = len(chosen) + own
-            driver = first["driver_master"] + (f" of {first['driver_inputs']}" if first["driver_inputs"] else "")
-            lines.append([header["level"], net, driver, first["sinks"], f"{first['span_um']:.0f}",
-                          own, len(chosen), hold, floor, cells - floor,
-                          f"{cells / floor:.2f}" if floor else "-"])
-    table("Scan enable and reset trees against the fanout limit's floor",
-          ["level", "root net", "driver", "sinks", "span um", "tree", "repair", "hold", "floor", "above", "ratio"],
+            driver = first["driver_master"]
+            if first["class"] == "resets" and first["driver_inputs"]:
+                driver += f" of {first['driver_inputs']}"
+            sinks = value_range([row["sinks"] for row in bits])
+            line = [header["level"], bus, first["class"], driver, len(bits), sinks,
+                    f"{max(row['span_um'] for row in bits):.0f}", tree, len(chosen) - tree, floor,
+                    f"{len(chosen) / floor:.2f}" if floor else "-"]
+            if first["class"] in ("tile arithmetic", "rest"):
+                if floor:
+                    others.append((floor - len(chosen), line))
+            else:
+                whole.append((CLASSES.index(first["class"]), line))
+        lines += [line for _, line in sorted(whole, key=lambda entry: entry[0])]
+        lines += [line for _, line in sorted(others, key=lambda entry: entry[0])[:args.buses]]
+    table("Buses against the fanout limit's floor, ceil((sinks - 8) / 7) a bit",
+          ["level", "bus", "class", "driver", "bits", "sinks a bit", "span um", "tree", "repair", "floor", "ratio"],
           lines)
 
+    # first stage, with the root nets that took the most
+    lines = []
+    for header, _ in levels:
+        for stage in STAGES:
+            chosen = [row for row in header["repair"] if row["first_stage"] == stage]
+            if not chosen:
+                continue
+            prefixes, roots = {}, {}
+            for row in chosen:
+                prefixes[prefix_of(row["name"])] = prefixes.get(prefix_of(row["name"]), 0) + 1
+                roots[row["root"]] = roots.get(row["root"], 0) + 1
+            ranked = sorted(roots.items(), key=lambda item: (-item[1], item[0]))[:3]
+            lines.append([header["level"], stage, len(chosen), f"{sum(row['area_um2'] for row in chosen):.0f}",
+                          ", ".join(f"{prefix} {count}" for prefix, count in
+                                    sorted(prefixes.items(), key=lambda item: (-item[1], item[0]))),
+                          ", ".join(f"{root} {count}" for root, count in ranked)])
+    table("Repair cells by first stage", ["level", "stage", "cells", "area um2", "prefixes", "most cells on"], lines)
+
     # root nets with the most repair cells
-    for header, rows in levels:
+    for header, _ in levels:
         roots = {}
-        for row in rows:
-            roots.setdefault(row["root_net"], []).append(row)
+        for row in header["repair"]:
+            roots.setdefault(row["root"], []).append(row)
         ranked = sorted(roots.items(), key=lambda item: (-len(item[1]), item[0]))[:args.top]
         lines = []
         for net, chosen in ranked:
