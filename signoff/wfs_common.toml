@@ -1,6 +1,6 @@
-# Winnipeg-WFS top level: what both speed grades judge alike, the layout, its macros
-# and the design's exceptions. Each grade's configuration adds its limits,
-# its design file and its modes.
+# Winnipeg-WFS top level: what both speed grades judge alike, the layout, the
+# SRAM and the design's exceptions. Each grade's configuration adds its limits,
+# its design file, its modes and the tile at the same grade.
 
 # the layout judged: final, or placed while the flow stops there (-D stage=placed)
 [vars]
@@ -19,13 +19,6 @@ extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# The tile's views are its own run's abstract.
-[[macro]]
-name = "wfs_tile"
-lef = "build/wfs_tile/views/wfs_tile.lef"
-gds = "build/wfs_tile/final.gds"
-lib = { slow = "build/wfs_tile/views/wfs_tile_slow.lib", typical = "build/wfs_tile/views/wfs_tile_typ.lib", fast = "build/wfs_tile/views/wfs_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

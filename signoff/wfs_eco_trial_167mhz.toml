@@ -50,6 +50,7 @@ name = "wfs_tile"
 lef = "build/wfs_tile/views/wfs_tile.lef"
 gds = "build/wfs_tile/final.gds"
 lib = { slow = "build/wfs_tile/views/wfs_tile_slow.lib", typical = "build/wfs_tile/views/wfs_tile_typ.lib", fast = "build/wfs_tile/views/wfs_tile_fast.lib" }
+report = "build/signoff/wfs_tile_167mhz/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
