@@ -10,6 +10,7 @@ TOOLS := gatesyn $(PNR) poppy eqcheck
 
 # the layout tool's own form of a step that the flow's hooks call
 export HOLD_REPAIR_TCL := $(CURDIR)/tools/hold_repair.tcl
+export CTS_OPTIONS_TCL := $(CURDIR)/tools/cts_options.tcl
 
 # synthesis of level $(1) into folder $(2), from the sources in RTL_$(1)
 synthesize = PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_$(1))" SDC=constraints/$(1)_func.sdc \
