@@ -64,7 +64,7 @@ floorplan_inputs = build/$(1)/synth/$(1).v flow/$(1).mk flow/tracks.tcl flow/sca
 place_inputs = build/$(1)/floorplan.odb flow/$(1).mk flow/$(1)_pins.tcl $(wildcard flow/$(1)_pin_positions.tcl) \
   flow/$(1)_scan.tcl flow/scan_chains.tcl flow/spare_cells.tcl \
   flow/pre_resize.tcl flow/buffer_tree.tcl flow/scan_enable_tree.tcl flow/bus_trees.tcl flow/input_buffers.tcl flow/share_ties.tcl $(timing_inputs)
-cts_inputs = build/$(1)/placed.odb flow/$(1).mk flow/post_cts.tcl $(if $(filter wfs,$(1)),flow/scan_reorder.tcl) $(wildcard flow/$(1)_cts.tcl flow/$(1)_post_cts.tcl) \
+cts_inputs = build/$(1)/placed.odb flow/$(1).mk flow/post_cts.tcl flow/cts_aims.tcl tools/cts_options.tcl $(if $(filter wfs,$(1)),flow/scan_reorder.tcl) $(wildcard flow/$(1)_cts.tcl flow/$(1)_post_cts.tcl) \
   $(timing_inputs)
 grt_inputs = build/$(1)/cts.odb flow/$(1).mk flow/$(1)_route.tcl flow/grt_repair.tcl tools/hold_repair.tcl $(timing_inputs)
 route_inputs = build/$(1)/grt.odb flow/$(1).mk flow/read_extracted.tcl $(wildcard flow/$(1)_eco.tcl) \

@@ -73,8 +73,11 @@ export POST_RESIZE_TCL = $(ROOT)/flow/share_ties.tcl
 
 # clock tree
 #
-# Leaf clusters keep to the kit's fanout limit of 8. The tree reaches each
-# tile's clock pin early by the insertion delay in the tile's timing view.
+# Leaf clusters keep to the kit's fanout limit of 8, and the tree aims at a
+# slew of 0.14 ns at the register clock pins, which took the top's own tree
+# from 13.5 to 10.5 mW at full load for about 400 cells more (runs flow-26
+# and flow-29). The tree reaches each tile's clock pin early by the
+# insertion delay in the tile's timing view.
 # The SRAM clock pins leave the clock net while the tree is built. After it,
 # each gets a buffer of its own and joins a branch early enough for hold at
 # its inputs (flow/wfs_post_cts.tcl), and the scan chains are ordered again
@@ -92,7 +95,9 @@ export POST_RESIZE_TCL = $(ROOT)/flow/share_ties.tcl
 # rule (double width and spacing), and global routing keeps those nets on
 # Metal4 and Metal5 (flow/wfs_route.tcl): the trunks run 1.7 mm to the tiles
 # and across the lane quad, clear of the crowded lower layers.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2 -apply_ndr full
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -apply_ndr full
+export CTS_MAX_SKEW = 0.2
+export CTS_MAX_SLEW = 0.14
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(ROOT)/flow/wfs_cts.tcl

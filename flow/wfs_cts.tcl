@@ -1,5 +1,7 @@
-# Top level before the clock tree: the SRAMs leave the clock net
-#
+# Top level before the clock tree: the tree's aims, and the SRAMs leave the
+# clock net
+source [file join [file dirname [info script]] cts_aims.tcl]
+
 # Built with the registers, the tree would give the SRAM clock pins a macro
 # tree of their own that reaches them far earlier than their address and
 # data registers, and hold repair would then pay for the gap. They join the

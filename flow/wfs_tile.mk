@@ -58,10 +58,22 @@ export POST_RESIZE_TCL = $(ROOT)/flow/share_ties.tcl
 # clock tree
 #
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
-# at most 8 sinks. The tree's own step does no timing repair: the hook
-# reads the constraints again once the tree stands, so that port budgets
-# count from its mean arrival, and then repairs setup and hold at both corners.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
+# at most 8 sinks. The tree aims at a slew of 0.15 ns at the register clock
+# pins (slow corner). The builder's own aim of 84 ps put an sg13g2_buf_8 over
+# most clusters of seven flops, and the leaves alone drew 4.2 of the tree's
+# 7.5 mW at full load. With the slower aim, inverters of strength 2 and 4
+# drive the same clusters: the tree draws 5.4 mW against 7.6 mW, with 917
+# cells against 762 and a spread of 0.23 ns against 0.19 ns at the slow
+# corner (runs flow-29 and flow-26). Aims of 0.13, 0.14 and 0.17 ns drew 6.3
+# to 7.3 mW on the same placement, where the builder kept buffers.
+#
+# The tree's own step does no timing repair: the hook reads the constraints
+# again once the tree stands, so that port budgets count from its mean
+# arrival, and then repairs setup and hold at both corners.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8
+export CTS_MAX_SKEW = 0.15
+export CTS_MAX_SLEW = 0.15
+export PRE_CTS_TCL = $(ROOT)/flow/cts_aims.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(ROOT)/flow/post_cts.tcl
