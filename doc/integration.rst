@@ -21,10 +21,12 @@ each grade.
 
 The ports, registers and grades are specified in the Winnipeg-WFS interface
 specification, and the floorplan, clocking and budgets are derived in the
-Winnipeg-WFS design plan. Figures are from release 1.3 (commit 2fb0f92), whose
-top is the layout of run flow-20 and whose tiles are the layout of run
-flow-18, unless a row says otherwise. Releases 1.1 to 1.3 keep the outline,
-pins and port budgets of release 1.0. The sign-off command and the project's
+Winnipeg-WFS design plan. Figures are from the layouts for release 1.4
+(run flow-29, commit a7e137b, both levels), unless a row says otherwise.
+Release 1.3 (commit 10106f3) took its top from run flow-20 and its tiles from
+run flow-18. Releases 1.1 to 1.3 and the layouts for release 1.4 keep the
+outline, pins and port budgets of release 1.0. The sign-off command and the
+project's
 own checks give most of the figures. The rest (pin positions, clock
 insertion, port slacks, scan chain lengths and the IR drop for each way of
 feeding the supply) come from ``make integration-figures`` on the same build,
@@ -56,7 +58,7 @@ The block is a plain rectangle, fixed at RTL freeze.
    * - Layers used inside
      - signals on Metal1 to Metal5, supply on Metal5, TopMetal1 and TopMetal2
    * - Contents
-     - four tiles stacked along the east side, 14 SRAMs, 61.6% utilization
+     - four tiles stacked along the east side, 14 SRAMs, 61.0% utilization
        (cells and SRAMs over the core outside the tiles)
 
 Every figure here holds for orientation R0. MX keeps the pin edges and only
@@ -227,10 +229,11 @@ which the chip can't do for the top, so we also analysed the top with the pins
 fed only where the chip can reach them. Our analysis runs at the typical
 corner with the full-load activity of the power check at each grade, and
 counts the same total as the power check, split between the tiles, the top's
-own cells and the SRAMs as section Power gives it (211.3 mW at 167 MHz and
-190.2 mW at 150 MHz). The sign-off command's own power check counted 222.9 mW
-for the top and 41.0 mW for a tile at 167 MHz (217.4 and 37.2 mW at 150 MHz). Our figures are from release 1.3 (top of
-run flow-20, tiles of run flow-18). ``VDD`` is the worse rail in every row.
+own cells and the SRAMs as section Power gives it (201.0 mW at 167 MHz and
+180.9 mW at 150 MHz). The sign-off rows rest on the sign-off command's own
+power figure, which counts differently (section Power). Every row is from the
+layouts of run flow-29. In our analysis ``VDD`` is the worse rail in every
+row.
 
 .. list-table::
    :header-rows: 1
@@ -244,43 +247,44 @@ run flow-20, tiles of run flow-18). ``VDD`` is the worse rail in every row.
      - ``VSS``, 150 MHz
    * - tile pins along their length
      - sign-off, tile
-     - 0.073%
+     - 0.090%
+     - 0.061%
+     - 0.082%
      - 0.055%
-     - 0.066%
-     - 0.049%
    * - top pins along their length
      - sign-off, top
-     - 0.260%
-     - 0.234%
-     - 0.260%
-     - 0.234%
+     - 0.248%
+     - 0.223%
+     - 0.225%
+     - 0.202%
    * - top pins along their length
      - ours
-     - 0.34%
-     - 0.26%
-     - 0.30%
-     - 0.23%
+     - 0.47%
+     - 0.24%
+     - 0.42%
+     - 0.21%
    * - top straps at both ends
      - ours
-     - 0.91%
-     - 0.81%
-     - 0.82%
-     - 0.73%
+     - 1.04%
+     - 0.76%
+     - 0.93%
+     - 0.68%
    * - top straps at the west end only
      - ours
-     - 2.96%
-     - 2.89%
-     - 2.67%
-     - 2.60%
+     - 2.81%
+     - 2.74%
+     - 2.53%
+     - 2.47%
 
 The drop follows the power, so it is about 11% higher at 167 MHz. The rows of
 our analysis compare with each other, but not exactly with sign-off's, since
 the two model the sources and the activity differently. With both ends of
-every strap fed, the top takes 0.91% at 167 MHz, within its 1.5%, and the
-block as a whole takes that plus the tile's own drop (0.073% at 167 MHz, from
-the tile's sign-off) out of its 3%. Fed from the west end alone, the top would take
-2.96%, about twice its share and nearly the whole block's limit, so the chip
-must feed both ends.
+every strap fed, the top takes 1.04% at 167 MHz, within its 1.5%, and the
+block as a whole takes that plus the tile's own drop
+(0.090% at 167 MHz, from the tile's sign-off) out
+of its 3%. Fed from the west end alone, the top would take 2.81%, nearly
+twice its share and most of the block's limit, so the chip must feed both
+ends.
 
 
 Keep-outs
@@ -302,19 +306,20 @@ belongs to the DAC interface.
 Clocks
 ======
 
-``clk`` enters at the west edge (479.22 um) and drives one ``sg13g2_buf_16``,
-the root of the tree, about 710 um east of the pin. The pin loads 109.7 fF at
-the slow corner, 93.5 fF of it wire. ``pclk`` enters among the APB pins
-(1,074.78 um), drives one ``sg13g2_buf_8`` and one clock gate about 550 um
-east of the pin and loads 111.5 fF, 98.7 fF of it wire. The block was timed
-with an ``sg13g2_buf_8`` driving each clock pin, which gives a transition of
-0.111 ns at the ``clk`` root buffer and 0.114 ns at the ``pclk`` one at the
-slow corner. The tree runs a trunk east along the middle of the core, on
+``clk`` enters at the west edge (479.22 um) and drives one ``sg13g2_inv_4``,
+the root of the tree, about 595 um east of the pin. The pin loads 99.2 fF at
+the slow corner, 88.4 fF of it wire. ``pclk`` enters among the APB pins
+(1,074.78 um) and drives one clock gate about 720 um east of the pin and one
+``sg13g2_buf_1`` about 756 um east of it. It loads 144.6 fF, 136.7 fF of it
+wire. The block was timed with an ``sg13g2_buf_8`` driving each clock pin,
+which gives a transition of 0.099 ns at the ``clk`` root and 0.144 ns at the
+``pclk`` buffer (0.147 ns at its gate) at the slow corner. The tree runs a
+trunk east along the middle of the core, on
 Metal4 and Metal5 with double width and spacing, and reaches each tile's clock
 pin early by the tile's own insertion delay. Each SRAM clock pin has a buffer
 of its own on the branch that clocks it early enough for hold at its inputs,
-so every SRAM is clocked well before the registers around it (1.080 to
-1.503 ns at the slow corner, against 2.270 ns for the top's registers). The
+so every SRAM is clocked well before the registers around it (1.327 to
+1.890 ns at the slow corner, against 2.786 ns for the top's registers). The
 ``pclk`` tree stays in the control column near the west edge.
 
 The table gives the insertion delay from the pin to the clock pins of the
@@ -335,30 +340,37 @@ figures at 150 MHz are the same to the picosecond.
      - Spread (ns)
      - ``pclk`` registers, min, mean, max (ns)
    * - slow, 1.08 V, 125 °C
-     - 2.122, 2.270, 2.395
-     - 2.057, 2.165 to 2.201, 2.275
-     - 1.080 to 1.503
-     - 0.338
-     - 0.779, 0.795, 0.803
+     - 2.636, 2.786, 2.897
+     - 2.479, 2.633 to 2.639, 2.714
+     - 1.327 to 1.890
+     - 0.417
+     - 0.694, 0.711, 0.731
    * - typical, 1.20 V, 25 °C
-     - 1.326, 1.418, 1.491
-     - 1.283, 1.362 to 1.376, 1.423
-     - 0.653 to 0.932
-     - 0.208
-     - 0.485, 0.498, 0.502
+     - 1.613, 1.708, 1.778
+     - 1.497, 1.606 to 1.610, 1.648
+     - 0.784 to 1.151
+     - 0.281
+     - 0.442, 0.451, 0.459
    * - fast, 1.32 V, −40 °C
-     - 0.879, 0.935, 0.977
-     - 0.841, 0.899 to 0.906, 0.934
-     - 0.412 to 0.609
-     - 0.136
-     - 0.320, 0.328, 0.332
+     - 1.027, 1.089, 1.137
+     - 0.932, 1.014 to 1.017, 1.041
+     - 0.471 to 0.727
+     - 0.205
+     - 0.288, 0.295, 0.299
 
-The slowest transition at a ``clk`` sink is 0.101 ns at the slow corner,
-0.065 ns at the typical corner and 0.042 ns at the fast corner, without
-derate. Release 1.2 clocked the top's registers later (2.499 ns mean at the
-slow corner, 1.554 ns typical and 1.019 ns fast), so a chip tree built for
-release 1.2 leads each instance by 0.229 ns too much at the slow corner and
-must be balanced to the new figures.
+The slowest transition at a ``clk`` sink is 0.148 ns at the slow corner,
+0.095 ns at the typical corner and 0.060 ns at the fast corner, without
+derate. The trees of run flow-29 aim at a slew of 0.15 ns at the register
+clock pins in a tile and 0.14 ns at the top, so that small inverters can
+drive the leaf clusters, and the clock network draws about 11 mW less than
+in release 1.3 (section Power). The slower leaves widen the spread and
+lengthen the insertion. A tile alone now spreads 0.229 ns at the slow corner
+(0.183 ns in release 1.3) and all registers together 0.417 ns (0.338 ns).
+The top's registers are clocked 2.786 ns after the pin on average, against
+2.270 ns in release 1.3 (1.708 against 1.418 ns typical, 1.089 against
+0.935 ns fast). A chip tree built for release 1.3 therefore clocks each
+instance's registers 0.516 ns late against the chip's own at the slow corner
+and must be balanced to the new figures.
 
 The chip's tree must give each instance the following, at either grade.
 
@@ -367,10 +379,10 @@ The chip's tree must give each instance the following, at either grade.
   chip's registers that exchange data with an instance must therefore be
   clocked at about that time. The chip's tree reaches each instance's ``clk``
   pin earlier than those registers by the mean insertion delay of the top's
-  registers above (2.270 ns at the slow corner, 1.418 ns at the typical
-  corner and 0.935 ns at the fast corner), as the block's tree does for its
+  registers above (2.786 ns at the slow corner, 1.708 ns at the typical
+  corner and 1.089 ns at the fast corner), as the block's tree does for its
   tiles. Whatever difference is left comes out of the port slacks in section
-  Port budgets, whose least at 167 MHz is +0.484 ns.
+  Port budgets, whose least at 167 MHz is +0.471 ns.
 - A driver of at least the strength of ``sg13g2_buf_8`` near each clock pin,
   or the insertion delay grows with the transition.
 - A 50% duty cycle, because the clock gates are latch-based and use the low
@@ -430,9 +442,9 @@ SDC of each grade carries the number.
    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
    set_false_path -hold -from [get_ports {rst_n presetn}]
 
-Inside the block the slowest of these paths takes about 2.0 ns at the slow
-corner in mode ``func`` (slack +4.005 ns at 167 MHz and +4.671 ns at
-150 MHz), and about 4.6 ns in mode ``shift`` (slack +1.396 ns and +2.062 ns),
+Inside the block the slowest of these paths takes about 2.2 ns at the slow
+corner in mode ``func`` (slack +3.835 ns at 167 MHz and +4.501 ns at
+150 MHz), and about 4.8 ns in mode ``shift`` (slack +1.186 ns and +1.852 ns),
 where ``rst_n`` runs straight to every reset pin. A Liberty arc can't carry
 such a bound. The block's Liberty views time ``rst_n`` as an input with setup
 checks against ``clk`` and ``pclk``, and ``presetn`` with one against
@@ -440,8 +452,8 @@ checks against ``clk`` and ``pclk``, and ``presetn`` with one against
 the bound for every instance, with the same maximum delay that ignores clock
 latency and no hold check, on the path from the chip's reset source through
 the instance's ``rst_n`` and ``presetn``. Against the Liberty view that path
-ends at the pin, and the chip's part of it has the remaining 4.0 ns at
-167 MHz (4.7 ns at 150 MHz), in mode ``shift`` 1.4 ns (2.1 ns). In scan shift
+ends at the pin, and the chip's part of it has the remaining 3.8 ns at
+167 MHz (4.5 ns at 150 MHz), in mode ``shift`` 1.2 ns (1.9 ns). In scan shift
 ``test_mode`` passes both resets straight past their synchronizers, and the
 tester holds them released.
 
@@ -455,7 +467,8 @@ They are the same at both grades. Inputs are driven by ``sg13g2_buf_4`` and
 outputs carry 20 fF, except the element outputs, which carry 10 fF. The slacks
 were measured with both levels flat, 5% OCV, the hand-off SPEFs and the
 written constraints of each grade, in mode ``func``, setup at the slow corner
-and hold at the fast corner. Hold does not depend on the grade. Any skew that
+and hold at the fast corner, on the layouts of run flow-29. Hold does not
+depend on the grade. Any skew that
 the chip adds between its own interface registers and the block's mean
 arrival comes out of them.
 
@@ -472,66 +485,67 @@ arrival comes out of them.
    * - APB inputs
      - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
      - 8.0 (``pclk``)
-     - +9.152
-     - +9.152
-     - +0.101
+     - +9.212
+     - +9.212
+     - +0.103
    * - APB outputs
      - ``prdata``, ``pready``, ``pslverr``
      - 8.0 (``pclk``)
-     - +10.310
-     - +10.310
-     - +0.233
+     - +10.178
+     - +10.178
+     - +0.288
    * - Stream inputs
      - ``coef_valid``, ``coef_last``, ``coef_data``
      - 3.3
-     - +0.484
-     - +1.150
-     - +0.123
+     - +0.471
+     - +1.137
+     - +0.083
    * - Stream output
      - ``coef_ready``
      - 3.3
-     - +1.400
-     - +2.066
-     - +0.217
+     - +1.394
+     - +2.060
+     - +0.185
    * - Epoch strobe
      - ``epoch_strobe``
      - 2.7
-     - +2.077
-     - +2.743
-     - +0.113
+     - +1.876
+     - +2.542
+     - +0.157
    * - Element outputs
      - ``elem_valid``, ``elem_first``, ``elem_data``
      - 2.4
-     - +1.775
-     - +2.441
-     - +0.221
+     - +1.969
+     - +2.635
+     - +0.134
    * - Test inputs
      - ``scan_en``, ``test_mode``, ``scan_in``
      - 3.3
-     - +0.762
-     - +1.428
-     - +0.087
+     - +0.598
+     - +1.264
+     - +0.075
    * - Scan outputs
      - ``scan_out``
      - 3.3
-     - +0.512
-     - +1.178
-     - +0.222
+     - +0.711
+     - +1.377
+     - +0.190
    * - Resets
      - ``rst_n``, ``presetn``
      - one core period at most, to the registers that take them
-     - +4.005
-     - +4.671
+     - +3.835
+     - +4.501
      -
 
 Every setup slack but those of the APB ports is 0.666 ns larger at 150 MHz,
 the difference of the periods. In mode ``shift`` every port has 16 ns
 in and out of the 40 ns period at either grade, and the hold slacks are the
-same as in mode ``func``. Note that at 167 MHz the stream inputs (+0.484 ns)
-and the scan outputs (+0.512 ns) have the least setup margin, followed by the
-test inputs (+0.762 ns), which also have the least hold margin (+0.087 ns).
-The DMA side must fit its launch and wire within the 3.3 ns budget with no
-more than about 0.48 ns of clock skew at 167 MHz (1.15 ns at 150 MHz).
+same as in mode ``func``. Note that at 167 MHz the stream inputs (+0.471 ns)
+and the test inputs (+0.598 ns) have the least setup margin, followed by the
+scan outputs (+0.711 ns). The same two inputs also have the least hold margin
+(+0.075 ns for the test inputs and +0.083 ns for the stream). The DMA side
+must fit its launch and wire within the 3.3 ns budget with no more than about
+0.47 ns of clock skew at 167 MHz (1.14 ns at 150 MHz).
 
 The element outputs come from the tiles' output registers at their east edges
 and pass one port buffer in the 16.32 um strip between the tiles and the east
@@ -540,7 +554,7 @@ element pins on Metal3 at the same height, so that each wire stays within the
 10 fF that the block was timed with. Its capture registers must meet the
 2.4 ns external delay, including their setup time and clock skew against the
 block's mean arrival, and their hold time at the fast corner must stay within
-the +0.221 ns of hold slack. ``elem_valid`` and ``elem_first`` leave only
+the +0.134 ns of hold slack. ``elem_valid`` and ``elem_first`` leave only
 beside element 0. A DAC interface that needs them beside every element must
 buffer them on its side, within the same 2.4 ns.
 
@@ -553,8 +567,8 @@ and opens every clock gate, and ``test_mode`` bypasses the reset synchronizers.
 Both are high throughout shift and low in functional mode. Shift runs at
 25 MHz on both clocks, with the port budgets of mode ``shift``. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks. The lengths
-come from the stitching reports of the layouts of runs flow-20 (top) and
-flow-18 (tiles), and they are the same as in release 1.2. The spare flops
+come from the stitching reports of the layouts of run flow-29, and they are
+the same as in releases 1.2 and 1.3. The spare flops
 stand outside the chains.
 
 ``scan_en`` may change only on an edge of the 40 ns shift clock, within the
@@ -620,12 +634,12 @@ does not move in proportion to the core period. The window starts at
 - Idle enables no channel after the first epoch. The clock tree up to the
   gates, the sequencer, the stream and the interval passes still run.
 
-The figures are from the power check of release 1.3 (top of run flow-20,
-tiles of run flow-18), with the testbench of release 1.0, which later
-releases keep and which takes its clock period from the grade. The spare
-flops and their clock leaves took about 0.6 mW of full load in release 1.2
-(a layout-tool estimate, not measured again), since their clocks run
-ungated. The SRAM figures rest on the kit's typical Liberty of the
+The figures are from the power check on the layouts of run flow-29, with the
+testbench of release 1.0, which later releases keep and which takes its clock
+period from the grade. The spare flops and their clock leaves took about
+0.6 mW of full load in release 1.2 (a layout-tool estimate, not measured
+again), since their clocks run ungated. The SRAM figures rest on the kit's
+typical Liberty of the
 macro and are estimates. The specification limits idle standard-cell power to
 15% and quarter-load power to 40% of full load.
 
@@ -642,60 +656,90 @@ macro and are estimates. The specification limits idle standard-cell power to
      - Total against full load
    * - 167 MHz
      - full load
-     - 206.3
+     - 196.0
      - 4.9
-     - 211.3
+     - 201.0
      -
      -
    * -
      - quarter load
-     - 73.6
+     - 70.0
      - 3.2
-     - 76.8
+     - 73.3
      - 35.7% (limit 40%)
-     - 36.4% (limit 40%)
+     - 36.5% (limit 40%)
    * -
      - idle
-     - 21.2
+     - 19.8
      - 2.7
-     - 23.9
-     - 10.3% (limit 15%)
-     - 11.3%
+     - 22.5
+     - 10.1% (limit 15%)
+     - 11.2%
    * - 150 MHz
      - full load
-     - 185.7
+     - 176.5
      - 4.4
-     - 190.2
+     - 180.9
      -
      -
    * -
      - quarter load
-     - 66.2
+     - 63.1
      - 2.9
-     - 69.1
+     - 66.0
      - 35.7% (limit 40%)
-     - 36.4% (limit 40%)
+     - 36.5% (limit 40%)
    * -
      - idle
-     - 19.1
+     - 17.9
      - 2.4
-     - 21.5
-     - 10.3% (limit 15%)
-     - 11.3%
+     - 20.3
+     - 10.1% (limit 15%)
+     - 11.2%
 
 Both grades run the same cycles, so power follows the clock's rate and the
-ratios are the same at both. At 167 MHz and full load one instance draws
-211.3 mW, about 176 mA from 1.2 V, so the three instances draw about 0.63 W
-at the typical corner. Each tile takes 39.1 to 39.4 mW of it, the top's own
-cells 49.2 mW and the SRAMs 4.9 mW. At 150 MHz an instance draws 190.2 mW
-(about 158 mA, 0.57 W for three), each tile 35.2 to 35.5 mW and the top's own
-cells 44.3 mW. Release 1.2 drew 186.8 mW at 150 MHz (run flow-16). The
-sign-off command's power check, with its own activity, counted 222.9 mW at
-167 MHz and 217.4 mW at 150 MHz; the difference from ours was not traced.
+ratios are the same at both. The chip should budget each instance at the
+figure below, which is the power check's at full load.
 
-At the typical corner the clock network takes 37.0% of the full load at both
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 12 14 14
+
+   * - Grade
+     - Instance (mW)
+     - Current at 1.2 V
+     - Each tile (mW)
+     - Top's own cells (mW)
+     - SRAMs, estimate (mW)
+     - Three instances
+   * - 167 MHz
+     - 201.0
+     - 168 mA
+     - 37.0 to 37.3
+     - 47.3
+     - 4.9
+     - 0.60 W
+   * - 150 MHz
+     - 180.9
+     - 151 mA
+     - 33.3 to 33.6
+     - 42.6
+     - 4.4
+     - 0.54 W
+
+The sign-off command's own power figure differs because it averages the
+whole workload run from reset, about 9% of which is the set-up of the first
+epoch, in its own timer,
+which puts about twice the Liberty's internal energy on each flop clock-pin
+transition, while our check averages 3,280 cycles of full load with the
+Liberty's energy per transition. Release 1.3 drew 211.3 mW at 167 MHz and
+190.2 mW at 150 MHz, and release 1.2 186.8 mW at 150 MHz (run flow-16).
+
+At the typical corner the clock network takes 33.6% of the full load at both
 grades (``make clock-figures`` with ``CLOCK_GRADE`` set to each grade, on the
-same layouts). The SRAMs' clock pins are counted outside it.
+same layouts). The SRAMs' clock pins are counted outside it. At 167 MHz it
+draws 67.5 mW, against 78.1 mW in release 1.3 and 79.7 mW in run flow-26,
+the same flow without the slew aims of section Clocks.
 
 .. list-table::
    :header-rows: 1
@@ -705,23 +749,23 @@ same layouts). The SRAMs' clock pins are counted outside it.
      - 167 MHz (mW)
      - 150 MHz (mW)
    * - tree cells
-     - 42.3
-     - 38.1
+     - 32.1
+     - 28.9
    * - clock gates
      - 3.0
      - 2.7
    * - registers' clock pins
-     - 32.7
-     - 29.5
+     - 32.4
+     - 29.2
    * - in all
-     - 78.1
-     - 70.3
+     - 67.5
+     - 60.8
    * - of which the top's own cells
-     - 21.3
-     - 19.2
+     - 19.6
+     - 17.6
    * - of which each tile
-     - 14.2
-     - 12.8
+     - 12.0
+     - 10.8
    * - SRAMs' clock pins, not in the total
      - 4.7
      - 4.2
@@ -799,9 +843,13 @@ period, so they are the same at both grades.
 layout's own timing at the ports, at every corner and at both grades: setup
 and hold at the inputs, clock to output and the clock's insertion. On run
 flow-15 it passed on both levels, within 8 ps at every port of the tile and
-23 ps at the top. On release 1.3 (flow-18 and flow-20) it passed on both
-levels at both grades, 123 rows in the tile and 171 at the top with none
-outside its bounds, and the views are the same at both grades. Since every input's buffer now stands at its pin, the tile's
+23 ps at the top. On the layouts of run flow-29 it passed on both levels at
+both grades, 123 rows in the tile within 7 ps and 171 at the top within
+24 ps, and the views are the same at both grades. Five rows of the top (hold
+at the APB inputs at the slow corner, 22 ps) lie beyond the check's bound
+only through the ports' driving cells, which meet the wire's resistance in
+the layout and a lumped pin load in the view. Since every input's buffer now
+stands at its pin, the tile's
 inputs load their drivers with one gate, and the view's lumped pin loads
 agree with the layout.
 The top's views give ``scan_en`` and ``test_mode`` the arcs of any input,
@@ -821,7 +869,8 @@ A fix found once the chip's base layers are taped out is made in metal only,
 on spare cells that every level carries from release 1.2 on (the plan's
 sections Spare cells and ECO procedure). A tile holds 10 clusters and the top
 39, denser in the control column, and no standard cell stands more than
-380 um from a cluster. The fix changes only metal and via layers. Cells,
+380 um from a cluster (at most 255.7 um in a tile and 342.7 um at the top in
+run flow-29). The fix changes only metal and via layers. Cells,
 fill, pins and the outline stay where they are, so the base masks of the
 chip stay valid.
 
@@ -835,23 +884,62 @@ layout), times them again, and changes the metal masks alone.
 
 Each metal-only release also raises the revision, bits 7:0 of ``ID``, by
 moving each changed bit from its tie-low to its tie-high cell or back.
-Releases 1.2 and 1.3 read 0x01 (``ID`` = 0x57460401), as releases 1.0 and 1.1
-did, so software that must know whether a fix is in reads the revision, not
+Releases 1.2 and 1.3 and the layouts of run flow-29 read 0x01
+(``ID`` = 0x57460401), as releases 1.0 and 1.1 did, so software that must
+know whether a fix is in reads the revision, not
 the release's name. Both grades share the revision, since they share the
 layout. A fix description names cells and nets of one synthesis and
-placement: release 1.3's netlist, synthesized at 6.0 ns, renamed those of the
-trial fix, which was mapped again (plan, section ECO procedure).
+placement. The netlists of release 1.3 and of run flow-29 each renamed those
+of the trial fix, which was mapped again each time (plan, section ECO
+procedure).
 
 Sign-off and what it left out
 =============================
 
-Runs flow-18 (tile) and flow-20 (top) gave SIGNOFF PASS on the tile and on
-the top at both grades, four configurations, with the sign-off command's
-record option, and the project's own scripts passed on them. The release run
-of release 1.3, on its own clean checkout, is recorded in the run record with
-its verdicts, as are those of releases 1.2 (commit 7b0f724, run flow-16), 1.1
-(commit 8340f88, run flow-15) and 1.0 (commit 08dcd5f, run flow-9), each of
-which stays signed off on its own layout at 150 MHz.
+The layouts for release 1.4 (run flow-29) are not released yet, and their
+release run on a clean checkout is still to come. The sign-off command's
+timing and electrical checks pass on them in all four configurations, the
+tile and the top at both grades, and the project's power, flat timing,
+Liberty and spare-distance checks pass on the same build. The last column
+gives the verdict of the recorded sign-off run
+of every check on these layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 16 16 22
+
+   * - Configuration
+     - Level and grade
+     - Setup (ns)
+     - Hold (ns)
+     - Recorded run
+   * - ``wfs_tile``
+     - tile, 150 MHz
+     - +0.939
+     - +0.070
+     - SIGNOFF PASS, 28 checks
+   * - ``wfs_tile_167mhz``
+     - tile, 167 MHz
+     - +0.273
+     - +0.070
+     - SIGNOFF PASS, 28 checks
+   * - ``wfs``
+     - top, 150 MHz
+     - +1.164
+     - +0.073
+     - SIGNOFF PASS, 30 checks
+   * - ``wfs_167mhz``
+     - top, 167 MHz
+     - +0.498
+     - +0.073
+     - SIGNOFF PASS, 30 checks
+
+Release 1.3 (commit 10106f3, runs flow-18 and flow-20) gave SIGNOFF PASS in
+the same four configurations on its own clean checkout. Its release run is
+recorded in the run record with its verdicts, as are those of releases 1.2
+(commit 7b0f724, run flow-16), 1.1 (commit 8340f88, run flow-15) and 1.0
+(commit 08dcd5f, run flow-9), each of which stays signed off on its own
+layout at 150 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -868,8 +956,8 @@ which stays signed off on its own layout at 150 MHz.
      - setup and hold in modes ``func`` and ``shift`` at the slow and fast
        corners, with extracted parasitics and 5% OCV, port budgets, clocks
        and exceptions, and flat timing of the top with its tiles at both
-       grades (``make flat-timing``, setup +0.472 ns at 167 MHz and +1.138 ns
-       at 150 MHz, hold +0.070 ns)
+       grades (``make flat-timing`` on run flow-29, setup +0.471 ns at
+       167 MHz and +1.137 ns at 150 MHz, hold +0.050 ns)
    * - Electrical
      - slew, capacitance and fanout
    * - Layout
@@ -877,7 +965,7 @@ which stays signed off on its own layout at 150 MHz.
        typical corner, DRC and LVS
    * - Power
      - the ratios of the table in section Power, and the share of flops
-       behind clock gates (97.2%)
+       behind clock gates (97.2% in run flow-29)
    * - Views
      - each level's Liberty views against its layout (``make handoff-check``)
 
@@ -899,9 +987,18 @@ These were not checked, or only in part:
   section Supply and power grid.
 - Power and IR drop were analysed at the typical corner only. Glitch power is
   not modelled, and SRAM power is an estimate from the macro's typical Liberty.
-- The least hold slack at the fast corner is +0.068 ns in the tile and
-  +0.060 ns at the top, and +0.070 ns in flat timing, the same at both
-  grades.
+- The least hold slack at the fast corner is +0.070 ns in the tile and
+  +0.073 ns at the top at sign-off, and +0.050 ns in flat timing, the same at
+  both grades.
+- Sign-off's own power figure is not the one given for the block. Its power
+  step puts about twice the Liberty's internal energy on each flop clock-pin
+  transition, so the project's power check stands in (section Power), and
+  the figure is listed as open in ``signoff/pending``.
+- The layouts of run flow-29 place 4 × 24,042 + 45,635 = 141,803 cells,
+  against 140,369 in release 1.2. The clock trees that meet the slew aims
+  take more, smaller cells (155 more in a tile and about 400 more at the top
+  than in run flow-26, with less standard-cell area), and the miss is listed
+  as open in ``signoff/pending``.
 - The trial metal-only ECO was signed off without power and IR drop, whose
   workload is the locked testbench, which fails on it at the ``ID`` read.
   A fix inside the tile has not been tried.
