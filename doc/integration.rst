@@ -21,10 +21,10 @@ each grade.
 
 The ports, registers and grades are specified in the Winnipeg-WFS interface
 specification, and the floorplan, clocking and budgets are derived in the
-Winnipeg-WFS design plan. Figures are from the layouts for release 1.4
-(run flow-29, commit a7e137b, both levels), unless a row says otherwise.
+Winnipeg-WFS design plan. Figures are from release 1.4 (commit b91e9df,
+run flow-29, both levels), unless a row says otherwise.
 Release 1.3 (commit 10106f3) took its top from run flow-20 and its tiles from
-run flow-18. Releases 1.1 to 1.3 and the layouts for release 1.4 keep the
+run flow-18. Releases 1.1 to 1.4 keep the
 outline, pins and port budgets of release 1.0. The sign-off command and the
 project's
 own checks give most of the figures. The rest (pin positions, clock
@@ -731,7 +731,8 @@ The sign-off command's own power figure differs because it averages the
 whole workload run from reset, about 9% of which is the set-up of the first
 epoch, in its own timer,
 which puts about twice the Liberty's internal energy on each flop clock-pin
-transition, while our check averages 3,280 cycles of full load with the
+transition (it adds the pin's internal power group without a condition to
+the state's own group), while our check averages 3,280 cycles of full load with the
 Liberty's energy per transition. Release 1.3 drew 211.3 mW at 167 MHz and
 190.2 mW at 150 MHz, and release 1.2 186.8 mW at 150 MHz (run flow-16).
 
@@ -896,13 +897,11 @@ procedure).
 Sign-off and what it left out
 =============================
 
-The layouts for release 1.4 (run flow-29) are not released yet, and their
-release run on a clean checkout is still to come. The sign-off command's
-timing and electrical checks pass on them in all four configurations, the
-tile and the top at both grades, and the project's power, flat timing,
-Liberty and spare-distance checks pass on the same build. The last column
-gives the verdict of the recorded sign-off run
-of every check on these layouts.
+Release 1.4 (commit b91e9df, run flow-29) is signed off in all four
+configurations, the tile and the top at both grades, and the project's
+power, flat timing, Liberty and spare-distance checks pass on the same
+build. The last column gives the verdict of ``signoff run --release`` on a
+clean checkout of the release commit (run record, section Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -912,27 +911,27 @@ of every check on these layouts.
      - Level and grade
      - Setup (ns)
      - Hold (ns)
-     - Recorded run
+     - Release run
    * - ``wfs_tile``
      - tile, 150 MHz
      - +0.939
      - +0.070
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
    * - ``wfs_tile_167mhz``
      - tile, 167 MHz
      - +0.273
      - +0.070
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
    * - ``wfs``
      - top, 150 MHz
      - +1.164
      - +0.073
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
    * - ``wfs_167mhz``
      - top, 167 MHz
      - +0.498
      - +0.073
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
 
 Release 1.3 (commit 10106f3, runs flow-18 and flow-20) gave SIGNOFF PASS in
 the same four configurations on its own clean checkout. Its release run is
