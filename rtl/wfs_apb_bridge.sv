@@ -3,6 +3,10 @@
 // the first cycle that it sees req. The answer is held beside ack until req falls. While the core is
 // in reset every access is answered with pslverr, and a handshake cut by presetn is run to its end
 // before the next transfer is taken.
+//
+// presetn clears the APB side at once, so the decision to take a transfer can change between pclk
+// edges. Only req takes that decision: the holding registers load at every pclk edge while req is
+// low and stop when it rises, so they always hold the transfer that req asks for.
 module wfs_apb_bridge (
   // APB side
   input  logic        pclk,
@@ -140,10 +144,11 @@ module wfs_apb_bridge (
     end
   end
 
-  // holding registers
+  // holding registers, loaded at every edge while no request is out, so the edge that raises req
+  // also loads the transfer that it takes
   wfs_clock_gate u_hold_gate (
     .clk(pclk),
-    .enable(take),
+    .enable(~request),
     .scan_en(scan_en),
     .gated_clk(hold_clk)
   );
