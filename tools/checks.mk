@@ -27,8 +27,28 @@ reset_x = $(call run_check,$(check_sim) $(1) tests/reset_x_tb.sv --top reset_x_t
 scan_shift = lengths=$$(python3 scripts/scan_lengths.py $(SCAN_LOGS)) && \
   $(call run_check,$(check_sim) $(1) tests/scan_shift_tb.sv --top scan_shift_tb $$lengths,$(2),^scan_shift: 13 of 13 chains pass)
 
-.PHONY: checks check-reset-x check-reset-x-rtl check-reset-x-netlist check-scan checks-bad
-checks: check-reset-x check-scan
+# Transfers cut by presetn at the APB bridge, on bridge $(1), logged to $(2): the holding
+# registers' clock enable moves only at pclk edges, and the core carries out a cut transfer once
+# or never (tests/presetn_cut_tb.sv)
+PRESETN_CUT_RTL := rtl/wfs_sync.sv rtl/wfs_reset_sync.sv rtl/wfs_clock_gate.sv
+presetn_cut = $(call run_check,$(check_sim) $(PRESETN_CUT_RTL) $(1) tests/presetn_cut_tb.sv --top presetn_cut_tb,$(2),^presetn_cut: PASS)
+
+.PHONY: checks check-reset-x check-reset-x-rtl check-reset-x-netlist check-scan checks-bad check-presetn-cut check-presetn-cut-bad
+checks: check-reset-x check-scan check-presetn-cut
+
+check-presetn-cut:
+	@$(call presetn_cut,rtl/wfs_apb_bridge.sv,$(CHECKS)/presetn_cut.log)
+
+# the same test on the bridge with its holding registers' clock gate enabled by the decision to
+# take, as release 1.4 had it, which it must fail there
+PRESETN_CUT_BAD := $(CHECKS)/presetn_cut_bad
+check-presetn-cut-bad:
+	rm -rf $(PRESETN_CUT_BAD) && mkdir -p $(PRESETN_CUT_BAD)
+	sed 's/\.enable(~request)/.enable(take)/' rtl/wfs_apb_bridge.sv > $(PRESETN_CUT_BAD)/wfs_apb_bridge.sv
+	grep -q '\.enable(take)' $(PRESETN_CUT_BAD)/wfs_apb_bridge.sv
+	if $(call presetn_cut,$(PRESETN_CUT_BAD)/wfs_apb_bridge.sv,$(PRESETN_CUT_BAD)/presetn_cut.log); then exit 1; fi
+	grep -q "^presetn_cut: FAIL the holding registers' clock enable changed" $(PRESETN_CUT_BAD)/presetn_cut.log
+	@echo "the presetn cut test failed on the bridge whose holding registers follow the decision to take"
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
 
 check-reset-x-rtl:
