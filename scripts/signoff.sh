@@ -111,6 +111,7 @@ done
 own lanes lanes
 own scan_shift check-scan NETLIST_STAGE=final
 own reset_x check-reset-x NETLIST_STAGE=final
+own presetn_cut check-presetn-cut
 own gating check-gating NETLIST_STAGE=final
 own flat_timing_167mhz flat-timing-167mhz
 own flat_timing_150mhz flat-timing-150mhz
@@ -132,6 +133,7 @@ own flat_timing_bad flat-timing-bad
 own power_bad power-bad
 own liberty_bad handoff-check-bad
 own lanes_bad lanes-bad
+own presetn_cut_bad check-presetn-cut-bad
 own clock_bad clock-figures-bad
 own repair_bad repair-cells-bad
 own antenna_strict_bad antenna-strict-bad
