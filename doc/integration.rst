@@ -427,7 +427,14 @@ interface specification, section Resets.
 
 The order of the two is free. Either may be asserted and released alone, in
 mid-traffic, or together with the other. After both, the first transfers
-behave as after the one released last. At power-up the chip asserts both,
+behave as the interface specification's Resets table gives in its row for
+both: as after the one released last, except that an access that waits while
+the bridge settles after ``presetn`` is decided once it has settled, with
+``pslverr`` only if the bridge then still sees the core in reset. A transfer
+cut by ``presetn`` is carried out once or not at all, never in part (section
+Transfers cut by ``presetn`` there), with ``psel`` and ``penable`` free to
+fall as ``presetn`` falls and ``paddr``, ``pwrite`` and ``pwdata`` changing
+only at ``pclk`` edges. At power-up the chip asserts both,
 starts both clocks and holds them for the longer of the two lengths (160 ns at
 50 MHz). The SRAM contents, the code banks among them, are kept by every reset
 and are undefined after power-up until the host writes them.

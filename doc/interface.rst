@@ -73,7 +73,8 @@ Ports
    * - ``epoch_strobe``
      - in
      - 1
-     - epoch strobe, a one-cycle pulse in the ``clk`` domain
+     - epoch strobe in the ``clk`` domain, one strobe for each cycle in which
+       it is high
    * - ``elem_valid``
      - out
      - 1
@@ -212,8 +213,9 @@ buffers. ``coef_ready`` is high except in these cases.
   frame) closes it, so ``coef_ready`` stays low after those three cycles until
   the frame is decided. The half reopens when the frame is discarded, or when
   the strobe takes it and the interval pass stopped by that strobe has
-  released the old half. While the epoch load of a frame runs, it stays
-  closed.
+  released the old half. After an accepted strobe sampled at edge S,
+  ``coef_ready`` is high again from edge S+4. While the epoch load of a frame
+  runs, it stays closed.
 
 For example, if the last beat is accepted at ``clk`` edge A, ``coef_ready`` is
 low in the cycles after edges A, A+1 and A+2. For a frame that is dropped as
@@ -582,7 +584,8 @@ byte addresses in ``paddr``, and bits 1:0 are ignored.
      - ``STATUS``
      - RO
      - 0 ``RUNNING``, 1 ``FRAME_HELD``, 2 ``FRAME_LOADED``, 3
-       ``STREAM_SYNCED``, 4 ``ACTIVE_HALF`` (all 0)
+       ``STREAM_SYNCED``, 4 ``ACTIVE_HALF`` (all 0). ``FRAME_LOADED``: the
+       held frame's epoch load is done (0 while no frame is held).
    * - 0x000C
      - ``STROBES``
      - RO
@@ -759,7 +762,10 @@ are the only place that gives their lengths and effects.
      - Both of the above.
      - ``pready`` is low while ``presetn`` is low. While only ``rst_n`` is
        low, accesses end with ``pslverr``.
-     - As in the row of the reset that is released last.
+     - As in the row of the reset that is released last. An access that
+       waits while the bridge settles after ``presetn`` is decided once it has
+       settled: it ends with ``pslverr`` if the bridge then still sees the
+       core in reset, and normally otherwise.
 
 No port accepts a transfer while the logic behind it is in reset, and an APB
 access that begins during a core reset has no effect. Once its reset has
@@ -777,7 +783,8 @@ access that it answers because of the core reset ends with ``pslverr`` 1 and
 second at the earliest, so it has one wait state.
 
 - When ``rst_n`` falls, the bridge sees it at the second ``pclk`` edge after
-  the fall, or at the third if the fall is close to an edge. Every access in
+  the fall, or at the third if the fall comes within the setup and hold
+  window of the first ``pclk`` edge after it. Every access in
   progress then, or started since the fall, ends with ``pslverr``, and its
   ``pready`` rises at the next edge or after its one wait state, whichever is
   later. For an access already in its access phase, ``pready`` therefore rises
@@ -788,8 +795,8 @@ second at the earliest, so it has one wait state.
 - While the bridge sees the core in reset, every access ends after one wait
   state with ``pslverr`` and has no effect.
 - When ``rst_n`` rises, the bridge sees the core leave reset at the fourth
-  ``pclk`` edge after the rise, or at the fifth if the rise is close to an
-  edge. An access whose setup phase ends at one of the first three ``pclk``
+  ``pclk`` edge after the rise, or at the fifth if the rise comes within the
+  recovery and removal window of the first ``pclk`` edge after it. An access whose setup phase ends at one of the first three ``pclk``
   edges after the rise ends with ``pslverr`` and has no effect. One whose setup
   phase ends at the fourth edge ends either that way or normally, and every
   later one ends normally.
@@ -803,14 +810,24 @@ Transfers cut by ``presetn``
 
 ``presetn`` clears the APB side of the bridge but not its request to the core,
 so a handshake in flight always runs to its end. The bridge takes a transfer at
-the ``pclk`` edge that ends its setup phase, or later if the previous handshake
-has not yet returned to idle.
+the ``pclk`` edge that ends its setup phase, or, with ``clk`` at 150 MHz or
+faster, at the second ``pclk`` edge after the previous transfer ended if that
+is later (the third if the clocks' edges nearly meet). The request alone
+decides: the edge that raises it also loads the transfer into the holding
+registers, which then stay as they are until it falls.
 
 - If ``presetn`` falls after the bridge has taken the transfer, the core
   carries it out exactly once, with the master's direction, address and write
   data, possibly after ``presetn`` has fallen. A write takes effect as usual
   and the read data is dropped.
 - If ``presetn`` falls before that, the core never sees the transfer.
+- If ``presetn`` falls within the setup and hold window of the edge that
+  would take the transfer, either of the two above holds. The core never
+  carries out part of it, another transfer, or the previous one again.
+
+This holds with the APB signals as the master drives them when it is reset
+with the bridge: ``psel`` and ``penable`` may fall as ``presetn`` falls, and
+``paddr``, ``pwrite`` and ``pwdata`` change only at ``pclk`` edges.
 
 On the APB side ``pready``, ``pslverr`` and ``prdata`` go to 0 as ``presetn``
 falls, and the cut transfer gets no answer.
