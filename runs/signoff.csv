@@ -7,16 +7,16 @@ wfs,bench_strobe_latency_cycles,21
 wfs,cell_area_um2,1.06276e+06
 wfs,core_area_um2,5.3956e+06
 wfs,die_area_um2,5.46123e+06
-wfs,excepted_endpoints,2929
+wfs,excepted_endpoints,2927
 wfs,exceptions,10
-wfs,hold_slack_ns,0.072696
+wfs,hold_slack_ns,0.063577
 wfs,max_delays_ns,6.666
 wfs,period_ns,6.666
-wfs,power_mw,193.499
-wfs,setup_slack_ns,1.16389
-wfs,synth_cells,34678
-wfs,timed_endpoints,62179
-wfs,wire_length_um,3.88443e+06
+wfs,power_mw,192.985
+wfs,setup_slack_ns,0.99265
+wfs,synth_cells,34105
+wfs,timed_endpoints,62178
+wfs,wire_length_um,3.94831e+06
 wfs_167mhz,bench_element_msps,41.667
 wfs_167mhz,bench_latency_spread_cycles,0
 wfs_167mhz,bench_load_end_ns,63576
@@ -25,16 +25,16 @@ wfs_167mhz,bench_strobe_latency_cycles,21
 wfs_167mhz,cell_area_um2,1.06276e+06
 wfs_167mhz,core_area_um2,5.3956e+06
 wfs_167mhz,die_area_um2,5.46123e+06
-wfs_167mhz,excepted_endpoints,2929
+wfs_167mhz,excepted_endpoints,2927
 wfs_167mhz,exceptions,10
-wfs_167mhz,hold_slack_ns,0.072696
+wfs_167mhz,hold_slack_ns,0.063577
 wfs_167mhz,max_delays_ns,6
 wfs_167mhz,period_ns,6
-wfs_167mhz,power_mw,213.263
-wfs_167mhz,setup_slack_ns,0.49789
-wfs_167mhz,synth_cells,34678
-wfs_167mhz,timed_endpoints,62179
-wfs_167mhz,wire_length_um,3.88443e+06
+wfs_167mhz,power_mw,212.687
+wfs_167mhz,setup_slack_ns,0.32665
+wfs_167mhz,synth_cells,34105
+wfs_167mhz,timed_endpoints,62178
+wfs_167mhz,wire_length_um,3.94831e+06
 wfs_tile,bench_element_msps,37.504
 wfs_tile,bench_latency_spread_cycles,0
 wfs_tile,bench_load_end_ns,70113
