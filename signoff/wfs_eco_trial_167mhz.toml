@@ -65,9 +65,18 @@ reason = "every register is a 32-bit word, so the byte address bits 1:0 are igno
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn"]
+from = ["rst_n"]
 modes = ["func"]
 reason = "asserted at once and released through a two-flop synchronizer in each domain that it reaches"
+
+# presetn's assertion also crosses, inside pclk, from the APB side that it
+# clears at once to the request that it leaves alone: a reset-domain crossing,
+# which the check does not judge, so its scheme stands in the reason.
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "asserted at once and released through a two-flop synchronizer on pclk; it clears the APB side of the bridge at once, so the decision to take a transfer may change between pclk edges, and the request is the only register that presetn leaves alone to take that decision: the holding registers load at every pclk edge while the request is low and stop at the edge that raises it, so a cut transfer is taken whole or not at all (tests/presetn_cut_tb.sv)"
 
 [[crossing]]
 scheme = "other"
@@ -83,4 +92,4 @@ reason = "four-phase request and acknowledge of the APB bridge"
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.hold_address", "u_bridge.hold_write_data", "u_bridge.hold_write", "u_bridge.result_read_data", "u_bridge.result_error"]
-reason = "held words of the APB bridge, stable from before the request until after the acknowledge, and loaded on the other side only behind the synchronized handshake"
+reason = "held words of the APB bridge, each loaded on the other side only behind the synchronized handshake: the address, write data and direction stand from the pclk edge that raises the request until it falls, after the acknowledge; the read data and error from the clk edge that raises the acknowledge until the next transfer"
