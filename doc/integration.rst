@@ -21,10 +21,13 @@ each grade.
 
 The ports, registers and grades are specified in the Winnipeg-WFS interface
 specification, and the floorplan, clocking and budgets are derived in the
-Winnipeg-WFS design plan. Figures are from release 1.4 (commit b91e9df,
-run flow-29, both levels), unless a row says otherwise.
-Release 1.3 (commit 10106f3) took its top from run flow-20 and its tiles from
-run flow-18. Releases 1.1 to 1.4 keep the
+Winnipeg-WFS design plan. Figures are from release 1.5 (commit
+4fa989a, runs flow-29 for the tile and flow-31 for the top), unless a
+row says otherwise. Release 1.5 changes one enable in the APB bridge (section
+Resets), so its top was synthesized and laid out again, while its tile is
+release 1.4's. Release 1.4 (commit b91e9df) took both levels from run flow-29,
+and release 1.3 (commit 10106f3) its top from run flow-20 and its tiles from
+run flow-18. Releases 1.1 to 1.5 keep the
 outline, pins and port budgets of release 1.0. The sign-off command and the
 project's
 own checks give most of the figures. The rest (pin positions, clock
@@ -228,12 +231,12 @@ The sign-off command feeds each level's supply pins along their whole length,
 which the chip can't do for the top, so we also analysed the top with the pins
 fed only where the chip can reach them. Our analysis runs at the typical
 corner with the full-load activity of the power check at each grade, and
-counts the same total as the power check, split between the tiles, the top's
-own cells and the SRAMs as section Power gives it (201.0 mW at 167 MHz and
-180.9 mW at 150 MHz). The sign-off rows rest on the sign-off command's own
-power figure, which counts differently (section Power). Every row is from the
-layouts of run flow-29. In our analysis ``VDD`` is the worse rail in every
-row.
+counts the power check's total to within 0.1 mW, split between the tiles, the
+top's own cells and the SRAMs as section Power gives it (200.3 mW at 167 MHz
+and 180.3 mW at 150 MHz). The sign-off rows rest on the sign-off command's own
+power figure, which counts differently (section Power). The tile's row is from
+its layout of run flow-29, and the top's rows are from run flow-31. In our
+analysis ``VDD`` is the worse rail in every row.
 
 .. list-table::
    :header-rows: 1
@@ -259,30 +262,30 @@ row.
      - 0.202%
    * - top pins along their length
      - ours
-     - 0.47%
-     - 0.24%
-     - 0.42%
+     - 0.39%
+     - 0.23%
+     - 0.35%
      - 0.21%
    * - top straps at both ends
      - ours
-     - 1.04%
-     - 0.76%
-     - 0.93%
-     - 0.68%
+     - 0.96%
+     - 0.75%
+     - 0.86%
+     - 0.67%
    * - top straps at the west end only
      - ours
-     - 2.81%
-     - 2.74%
-     - 2.53%
-     - 2.47%
+     - 2.80%
+     - 2.73%
+     - 2.52%
+     - 2.46%
 
 The drop follows the power, so it is about 11% higher at 167 MHz. The rows of
 our analysis compare with each other, but not exactly with sign-off's, since
 the two model the sources and the activity differently. With both ends of
-every strap fed, the top takes 1.04% at 167 MHz, within its 1.5%, and the
+every strap fed, the top takes 0.96% at 167 MHz, within its 1.5%, and the
 block as a whole takes that plus the tile's own drop
 (0.090% at 167 MHz, from the tile's sign-off) out
-of its 3%. Fed from the west end alone, the top would take 2.81%, nearly
+of its 3%. Fed from the west end alone, the top would take 2.80%, nearly
 twice its share and most of the block's limit, so the chip must feed both
 ends.
 
@@ -306,20 +309,20 @@ belongs to the DAC interface.
 Clocks
 ======
 
-``clk`` enters at the west edge (479.22 um) and drives one ``sg13g2_inv_4``,
-the root of the tree, about 595 um east of the pin. The pin loads 99.2 fF at
-the slow corner, 88.4 fF of it wire. ``pclk`` enters among the APB pins
-(1,074.78 um) and drives one clock gate about 720 um east of the pin and one
-``sg13g2_buf_1`` about 756 um east of it. It loads 144.6 fF, 136.7 fF of it
+``clk`` enters at the west edge (479.22 um) and drives one ``sg13g2_inv_8``,
+the root of the tree, about 594 um east of the pin. The pin loads 90.8 fF at
+the slow corner, 69.2 fF of it wire. ``pclk`` enters among the APB pins
+(1,074.78 um) and drives one ``sg13g2_buf_4`` about 672 um east of the pin and
+one clock gate about 765 um east of it. It loads 134.4 fF, 125.1 fF of it
 wire. The block was timed with an ``sg13g2_buf_8`` driving each clock pin,
-which gives a transition of 0.099 ns at the ``clk`` root and 0.144 ns at the
-``pclk`` buffer (0.147 ns at its gate) at the slow corner. The tree runs a
+which gives a transition of 0.094 ns at the ``clk`` root and 0.134 ns at the
+``pclk`` buffer (0.136 ns at its gate) at the slow corner. The tree runs a
 trunk east along the middle of the core, on
 Metal4 and Metal5 with double width and spacing, and reaches each tile's clock
 pin early by the tile's own insertion delay. Each SRAM clock pin has a buffer
 of its own on the branch that clocks it early enough for hold at its inputs,
-so every SRAM is clocked well before the registers around it (1.327 to
-1.890 ns at the slow corner, against 2.786 ns for the top's registers). The
+so every SRAM is clocked well before the registers around it (1.116 to
+1.863 ns at the slow corner, against 2.495 ns for the top's registers). The
 ``pclk`` tree stays in the control column near the west edge.
 
 The table gives the insertion delay from the pin to the clock pins of the
@@ -340,37 +343,38 @@ figures at 150 MHz are the same to the picosecond.
      - Spread (ns)
      - ``pclk`` registers, min, mean, max (ns)
    * - slow, 1.08 V, 125 °C
-     - 2.636, 2.786, 2.897
-     - 2.479, 2.633 to 2.639, 2.714
-     - 1.327 to 1.890
-     - 0.417
-     - 0.694, 0.711, 0.731
+     - 2.353, 2.495, 2.609
+     - 2.253, 2.407 to 2.418, 2.493
+     - 1.116 to 1.863
+     - 0.357
+     - 0.644, 0.661, 0.680
    * - typical, 1.20 V, 25 °C
-     - 1.613, 1.708, 1.778
-     - 1.497, 1.606 to 1.610, 1.648
-     - 0.784 to 1.151
-     - 0.281
-     - 0.442, 0.451, 0.459
+     - 1.459, 1.551, 1.621
+     - 1.369, 1.478 to 1.488, 1.527
+     - 0.677 to 1.155
+     - 0.252
+     - 0.402, 0.412, 0.423
    * - fast, 1.32 V, −40 °C
-     - 1.027, 1.089, 1.137
-     - 0.932, 1.014 to 1.017, 1.041
-     - 0.471 to 0.727
-     - 0.205
-     - 0.288, 0.295, 0.299
+     - 0.954, 1.016, 1.056
+     - 0.865, 0.947 to 0.956, 0.979
+     - 0.423 to 0.752
+     - 0.191
+     - 0.260, 0.269, 0.276
 
 The slowest transition at a ``clk`` sink is 0.148 ns at the slow corner,
 0.095 ns at the typical corner and 0.060 ns at the fast corner, without
-derate. The trees of run flow-29 aim at a slew of 0.15 ns at the register
-clock pins in a tile and 0.14 ns at the top, so that small inverters can
-drive the leaf clusters, and the clock network draws about 11 mW less than
-in release 1.3 (section Power). The slower leaves widen the spread and
-lengthen the insertion. A tile alone now spreads 0.229 ns at the slow corner
-(0.183 ns in release 1.3) and all registers together 0.417 ns (0.338 ns).
-The top's registers are clocked 2.786 ns after the pin on average, against
-2.270 ns in release 1.3 (1.708 against 1.418 ns typical, 1.089 against
-0.935 ns fast). A chip tree built for release 1.3 therefore clocks each
-instance's registers 0.516 ns late against the chip's own at the slow corner
-and must be balanced to the new figures.
+derate. The trees aim at a slew of 0.15 ns at the register clock pins in a
+tile and 0.14 ns at the top, so that small inverters can drive the leaf
+clusters, and the clock network draws about 11 mW less than in release 1.3
+(section Power). The slower leaves widen the spread and lengthen the
+insertion against release 1.3. A tile alone spreads 0.229 ns at the slow
+corner (0.183 ns in release 1.3) and all registers together 0.357 ns
+(0.338 ns). The top's tree was built again with its layout, and its
+registers are now clocked 2.495 ns after the pin on average, 0.291 ns earlier
+than in release 1.4 (2.786 ns). A chip tree balanced for release 1.4
+therefore clocks each instance's registers 0.291 ns early against the chip's
+own at the slow corner (0.157 ns typical, 0.073 ns fast) and must be balanced
+to the new figures.
 
 The chip's tree must give each instance the following, at either grade.
 
@@ -379,10 +383,10 @@ The chip's tree must give each instance the following, at either grade.
   chip's registers that exchange data with an instance must therefore be
   clocked at about that time. The chip's tree reaches each instance's ``clk``
   pin earlier than those registers by the mean insertion delay of the top's
-  registers above (2.786 ns at the slow corner, 1.708 ns at the typical
-  corner and 1.089 ns at the fast corner), as the block's tree does for its
+  registers above (2.495 ns at the slow corner, 1.551 ns at the typical
+  corner and 1.016 ns at the fast corner), as the block's tree does for its
   tiles. Whatever difference is left comes out of the port slacks in section
-  Port budgets, whose least at 167 MHz is +0.471 ns.
+  Port budgets, whose least at 167 MHz is +0.459 ns.
 - A driver of at least the strength of ``sg13g2_buf_8`` near each clock pin,
   or the insertion delay grows with the transition.
 - A 50% duty cycle, because the clock gates are latch-based and use the low
@@ -449,9 +453,9 @@ SDC of each grade carries the number.
    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
    set_false_path -hold -from [get_ports {rst_n presetn}]
 
-Inside the block the slowest of these paths takes about 2.2 ns at the slow
-corner in mode ``func`` (slack +3.835 ns at 167 MHz and +4.501 ns at
-150 MHz), and about 4.8 ns in mode ``shift`` (slack +1.186 ns and +1.852 ns),
+Inside the block the slowest of these paths takes about 2.5 ns at the slow
+corner in mode ``func`` (slack +3.470 ns at 167 MHz and +4.136 ns at
+150 MHz), and about 5.2 ns in mode ``shift`` (slack +0.847 ns and +1.513 ns),
 where ``rst_n`` runs straight to every reset pin. A Liberty arc can't carry
 such a bound. The block's Liberty views time ``rst_n`` as an input with setup
 checks against ``clk`` and ``pclk``, and ``presetn`` with one against
@@ -459,8 +463,8 @@ checks against ``clk`` and ``pclk``, and ``presetn`` with one against
 the bound for every instance, with the same maximum delay that ignores clock
 latency and no hold check, on the path from the chip's reset source through
 the instance's ``rst_n`` and ``presetn``. Against the Liberty view that path
-ends at the pin, and the chip's part of it has the remaining 3.8 ns at
-167 MHz (4.5 ns at 150 MHz), in mode ``shift`` 1.2 ns (1.9 ns). In scan shift
+ends at the pin, and the chip's part of it has the remaining 3.5 ns at
+167 MHz (4.1 ns at 150 MHz), in mode ``shift`` 0.8 ns (1.5 ns). In scan shift
 ``test_mode`` passes both resets straight past their synchronizers, and the
 tester holds them released.
 
@@ -474,7 +478,7 @@ They are the same at both grades. Inputs are driven by ``sg13g2_buf_4`` and
 outputs carry 20 fF, except the element outputs, which carry 10 fF. The slacks
 were measured with both levels flat, 5% OCV, the hand-off SPEFs and the
 written constraints of each grade, in mode ``func``, setup at the slow corner
-and hold at the fast corner, on the layouts of run flow-29. Hold does not
+and hold at the fast corner, on the layouts of release 1.5. Hold does not
 depend on the grade. Any skew that
 the chip adds between its own interface registers and the block's mean
 arrival comes out of them.
@@ -492,67 +496,67 @@ arrival comes out of them.
    * - APB inputs
      - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
      - 8.0 (``pclk``)
-     - +9.212
-     - +9.212
-     - +0.103
+     - +9.177
+     - +9.177
+     - +0.109
    * - APB outputs
      - ``prdata``, ``pready``, ``pslverr``
      - 8.0 (``pclk``)
-     - +10.178
-     - +10.178
-     - +0.288
+     - +9.892
+     - +9.892
+     - +0.256
    * - Stream inputs
      - ``coef_valid``, ``coef_last``, ``coef_data``
      - 3.3
-     - +0.471
-     - +1.137
-     - +0.083
+     - +0.459
+     - +1.125
+     - +0.180
    * - Stream output
      - ``coef_ready``
      - 3.3
-     - +1.394
-     - +2.060
-     - +0.185
+     - +1.550
+     - +2.216
+     - +0.151
    * - Epoch strobe
      - ``epoch_strobe``
      - 2.7
-     - +1.876
-     - +2.542
-     - +0.157
+     - +1.866
+     - +2.532
+     - +0.183
    * - Element outputs
      - ``elem_valid``, ``elem_first``, ``elem_data``
      - 2.4
-     - +1.969
-     - +2.635
-     - +0.134
+     - +1.768
+     - +2.434
+     - +0.204
    * - Test inputs
      - ``scan_en``, ``test_mode``, ``scan_in``
      - 3.3
-     - +0.598
-     - +1.264
-     - +0.075
+     - +0.643
+     - +1.309
+     - +0.093
    * - Scan outputs
      - ``scan_out``
      - 3.3
-     - +0.711
-     - +1.377
-     - +0.190
+     - +0.618
+     - +1.284
+     - +0.155
    * - Resets
      - ``rst_n``, ``presetn``
      - one core period at most, to the registers that take them
-     - +3.835
-     - +4.501
+     - +3.470
+     - +4.136
      -
 
 Every setup slack but those of the APB ports is 0.666 ns larger at 150 MHz,
 the difference of the periods. In mode ``shift`` every port has 16 ns
 in and out of the 40 ns period at either grade, and the hold slacks are the
-same as in mode ``func``. Note that at 167 MHz the stream inputs (+0.471 ns)
-and the test inputs (+0.598 ns) have the least setup margin, followed by the
-scan outputs (+0.711 ns). The same two inputs also have the least hold margin
-(+0.075 ns for the test inputs and +0.083 ns for the stream). The DMA side
-must fit its launch and wire within the 3.3 ns budget with no more than about
-0.47 ns of clock skew at 167 MHz (1.14 ns at 150 MHz).
+same as in mode ``func``. Note that at 167 MHz the stream inputs (+0.459 ns)
+have the least setup margin, followed by the scan outputs (+0.618 ns) and the
+test inputs (+0.643 ns). The least hold margin is at the test inputs
+(+0.093 ns), followed by the APB inputs (+0.109 ns). The DMA side must fit
+its launch and wire within the 3.3 ns budget with no more than about 0.46 ns
+of clock skew at 167 MHz (1.12 ns at 150 MHz).
 
 The element outputs come from the tiles' output registers at their east edges
 and pass one port buffer in the 16.32 um strip between the tiles and the east
@@ -561,7 +565,7 @@ element pins on Metal3 at the same height, so that each wire stays within the
 10 fF that the block was timed with. Its capture registers must meet the
 2.4 ns external delay, including their setup time and clock skew against the
 block's mean arrival, and their hold time at the fast corner must stay within
-the +0.134 ns of hold slack. ``elem_valid`` and ``elem_first`` leave only
+the +0.204 ns of hold slack. ``elem_valid`` and ``elem_first`` leave only
 beside element 0. A DAC interface that needs them beside every element must
 buffer them on its side, within the same 2.4 ns.
 
@@ -574,8 +578,8 @@ and opens every clock gate, and ``test_mode`` bypasses the reset synchronizers.
 Both are high throughout shift and low in functional mode. Shift runs at
 25 MHz on both clocks, with the port budgets of mode ``shift``. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks. The lengths
-come from the stitching reports of the layouts of run flow-29, and they are
-the same as in releases 1.2 and 1.3. The spare flops
+come from the stitching reports of the layouts of release 1.5, and they are
+the same as in releases 1.2 to 1.4. The spare flops
 stand outside the chains.
 
 ``scan_en`` may change only on an edge of the 40 ns shift clock, within the
@@ -641,7 +645,7 @@ does not move in proportion to the core period. The window starts at
 - Idle enables no channel after the first epoch. The clock tree up to the
   gates, the sequencer, the stream and the interval passes still run.
 
-The figures are from the power check on the layouts of run flow-29, with the
+The figures are from the power check on the layouts of release 1.5, with the
 testbench of release 1.0, which later releases keep and which takes its clock
 period from the grade. The spare flops and their clock leaves took about
 0.6 mW of full load in release 1.2 (a layout-tool estimate, not measured
@@ -663,44 +667,44 @@ macro and are estimates. The specification limits idle standard-cell power to
      - Total against full load
    * - 167 MHz
      - full load
-     - 196.0
+     - 195.4
      - 4.9
-     - 201.0
+     - 200.3
      -
      -
    * -
      - quarter load
-     - 70.0
+     - 69.8
      - 3.2
-     - 73.3
+     - 73.1
      - 35.7% (limit 40%)
      - 36.5% (limit 40%)
    * -
      - idle
      - 19.8
      - 2.7
-     - 22.5
+     - 22.4
      - 10.1% (limit 15%)
      - 11.2%
    * - 150 MHz
      - full load
-     - 176.5
+     - 175.9
      - 4.4
-     - 180.9
+     - 180.3
      -
      -
    * -
      - quarter load
-     - 63.1
+     - 62.9
      - 2.9
-     - 66.0
+     - 65.8
      - 35.7% (limit 40%)
      - 36.5% (limit 40%)
    * -
      - idle
-     - 17.9
+     - 17.8
      - 2.4
-     - 20.3
+     - 20.2
      - 10.1% (limit 15%)
      - 11.2%
 
@@ -720,17 +724,17 @@ figure below, which is the power check's at full load.
      - SRAMs, estimate (mW)
      - Three instances
    * - 167 MHz
-     - 201.0
-     - 168 mA
+     - 200.3
+     - 167 mA
      - 37.0 to 37.3
-     - 47.3
+     - 46.7
      - 4.9
      - 0.60 W
    * - 150 MHz
-     - 180.9
-     - 151 mA
+     - 180.3
+     - 150 mA
      - 33.3 to 33.6
-     - 42.6
+     - 42.0
      - 4.4
      - 0.54 W
 
@@ -740,14 +744,15 @@ epoch, in its own timer,
 which puts about twice the Liberty's internal energy on each flop clock-pin
 transition (it adds the pin's internal power group without a condition to
 the state's own group), while our check averages 3,280 cycles of full load with the
-Liberty's energy per transition. Release 1.3 drew 211.3 mW at 167 MHz and
-190.2 mW at 150 MHz, and release 1.2 186.8 mW at 150 MHz (run flow-16).
+Liberty's energy per transition. Release 1.4 drew 201.0 mW at 167 MHz and
+180.9 mW at 150 MHz, and release 1.3 211.3 mW and 190.2 mW.
 
-At the typical corner the clock network takes 33.6% of the full load at both
+At the typical corner the clock network takes 33.5% of the full load at both
 grades (``make clock-figures`` with ``CLOCK_GRADE`` set to each grade, on the
 same layouts). The SRAMs' clock pins are counted outside it. At 167 MHz it
-draws 67.5 mW, against 78.1 mW in release 1.3 and 79.7 mW in run flow-26,
-the same flow without the slew aims of section Clocks.
+draws 67.1 mW (67.5 mW in release 1.4), against 78.1 mW in release 1.3 and
+79.7 mW in run flow-26, the same flow without the slew aims of section
+Clocks.
 
 .. list-table::
    :header-rows: 1
@@ -757,20 +762,20 @@ the same flow without the slew aims of section Clocks.
      - 167 MHz (mW)
      - 150 MHz (mW)
    * - tree cells
-     - 32.1
-     - 28.9
+     - 31.7
+     - 28.5
    * - clock gates
      - 3.0
      - 2.7
    * - registers' clock pins
-     - 32.4
+     - 32.5
      - 29.2
    * - in all
-     - 67.5
-     - 60.8
+     - 67.1
+     - 60.4
    * - of which the top's own cells
-     - 19.6
-     - 17.6
+     - 19.2
+     - 17.3
    * - of which each tile
      - 12.0
      - 10.8
@@ -801,7 +806,10 @@ Hand-off views
 ``wfs_tile`` for the tile). The chip needs those of ``wfs``. The tile's views
 serve flat timing and LVS of the hierarchy, and its abstract and Liberty views
 are the ones that the top was built with. Every view but the GDS names in its
-header the commit and the run that made it.
+header the commit and the run that made it. The views of release 1.5 name
+commit 4fa989a and run release-1.5 at both levels, although the tile's
+layout in them is that of run flow-29, built again to the same DEF and
+netlist.
 
 The SDC views are written for each mode and grade (``LEVEL_MODE_GRADE.sdc``,
 the tile's likewise). They differ in the period of ``clk`` and in the bounds on
@@ -851,12 +859,12 @@ period, so they are the same at both grades.
 layout's own timing at the ports, at every corner and at both grades: setup
 and hold at the inputs, clock to output and the clock's insertion. On run
 flow-15 it passed on both levels, within 8 ps at every port of the tile and
-23 ps at the top. On the layouts of run flow-29 it passed on both levels at
+23 ps at the top. On the layouts of release 1.5 it passed on both levels at
 both grades, 123 rows in the tile within 7 ps and 171 at the top within
-24 ps, and the views are the same at both grades. Five rows of the top (hold
-at the APB inputs at the slow corner, 22 ps) lie beyond the check's bound
-only through the ports' driving cells, which meet the wire's resistance in
-the layout and a lumped pin load in the view. Since every input's buffer now
+25 ps, and the views are the same at both grades. Two rows of the top (hold
+at ``psel`` and ``penable`` at the slow corner, 23 ps) lie beyond the check's
+bound only through the ports' driving cells, which meet the wire's resistance
+in the layout and a lumped pin load in the view. Since every input's buffer now
 stands at its pin, the tile's
 inputs load their drivers with one gate, and the view's lumped pin loads
 agree with the layout.
@@ -877,8 +885,8 @@ A fix found once the chip's base layers are taped out is made in metal only,
 on spare cells that every level carries from release 1.2 on (the plan's
 sections Spare cells and ECO procedure). A tile holds 10 clusters and the top
 39, denser in the control column, and no standard cell stands more than
-380 um from a cluster (at most 255.7 um in a tile and 342.7 um at the top in
-run flow-29). The fix changes only metal and via layers. Cells,
+380 um from a cluster (at most 255.7 um in a tile, run flow-29, and 347.9 um
+at the top, run flow-31). The fix changes only metal and via layers. Cells,
 fill, pins and the outline stay where they are, so the base masks of the
 chip stay valid.
 
@@ -892,23 +900,28 @@ layout), times them again, and changes the metal masks alone.
 
 Each metal-only release also raises the revision, bits 7:0 of ``ID``, by
 moving each changed bit from its tie-low to its tie-high cell or back.
-Releases 1.2 and 1.3 and the layouts of run flow-29 read 0x01
-(``ID`` = 0x57460401), as releases 1.0 and 1.1 did, so software that must
-know whether a fix is in reads the revision, not
-the release's name. Both grades share the revision, since they share the
+Releases 1.0 to 1.5 all read 0x01 (``ID`` = 0x57460401), so software that
+must know whether a fix is in reads the revision, not the release's name.
+Both grades share the revision, since they share the
 layout. A fix description names cells and nets of one synthesis and
-placement. The netlists of release 1.3 and of run flow-29 each renamed those
+placement. The netlists of releases 1.3, 1.4 and 1.5 each renamed those
 of the trial fix, which was mapped again each time (plan, section ECO
-procedure).
+procedure). On release 1.5 the trial fix joins the nets ``_02301_`` (the
+STATUS decode) and ``_02400_`` (bit 5 of the other registers) and the read
+gate ``_24897_``.
 
 Sign-off and what it left out
 =============================
 
-Release 1.4 (commit b91e9df, run flow-29) is signed off in all four
-configurations, the tile and the top at both grades, and the project's
-power, flat timing, Liberty and spare-distance checks pass on the same
-build. The last column gives the verdict of ``signoff run --release`` on a
-clean checkout of the release commit (run record, section Release 1.4).
+Release 1.5 (commit 4fa989a, runs flow-29 for the tile and flow-31
+for the top) is signed off in all four configurations, the tile and the top
+at both grades. The last column gives the verdict of ``signoff run
+--release`` on a clean checkout of the release commit. The record run before
+it (``make signoff`` with ``SIGNOFF_RECORD=1`` on commit 9ef6855, whose layout
+inputs are the release's) also passed whole: the sign-off command in all four
+configurations, the trial ECO's groups, and every one of the project's own
+checks, each of which also failed on its spoiled input (run record, section
+Release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -931,18 +944,19 @@ clean checkout of the release commit (run record, section Release 1.4).
      - SIGNOFF PASS, 29 checks
    * - ``wfs``
      - top, 150 MHz
-     - +1.164
-     - +0.073
+     - +0.993
+     - +0.064
      - SIGNOFF PASS, 31 checks
    * - ``wfs_167mhz``
      - top, 167 MHz
-     - +0.498
-     - +0.073
+     - +0.327
+     - +0.064
      - SIGNOFF PASS, 31 checks
 
-Release 1.3 (commit 10106f3, runs flow-18 and flow-20) gave SIGNOFF PASS in
-the same four configurations on its own clean checkout. Its release run is
-recorded in the run record with its verdicts, as are those of releases 1.2
+Releases 1.4 (commit b91e9df, run flow-29) and 1.3 (commit 10106f3, runs
+flow-18 and flow-20) gave SIGNOFF PASS in the same four configurations on
+their own clean checkouts. Their release runs are recorded in the run record
+with their verdicts, as are those of releases 1.2
 (commit 7b0f724, run flow-16), 1.1 (commit 8340f88, run flow-15) and 1.0
 (commit 08dcd5f, run flow-9), each of which stays signed off on its own
 layout at 150 MHz.
@@ -956,14 +970,14 @@ layout at 150 MHz.
    * - Function
      - testbench on the RTL and both netlists, coverage, mutants, gate
        simulation from random starts, equivalence, a four-state run in which
-       no control output is unknown after reset, and a shift simulation
-       through all 13 chains
+       no control output is unknown after reset, transfers cut by
+       ``presetn``, and a shift simulation through all 13 chains
    * - Timing
      - setup and hold in modes ``func`` and ``shift`` at the slow and fast
        corners, with extracted parasitics and 5% OCV, port budgets, clocks
        and exceptions, and flat timing of the top with its tiles at both
-       grades (``make flat-timing`` on run flow-29, setup +0.471 ns at
-       167 MHz and +1.137 ns at 150 MHz, hold +0.050 ns)
+       grades (``make flat-timing`` on release 1.5, setup +0.406 ns at
+       167 MHz and +1.072 ns at 150 MHz, hold +0.050 ns)
    * - Electrical
      - slew, capacitance and fanout
    * - Layout
@@ -971,7 +985,7 @@ layout at 150 MHz.
        typical corner, DRC and LVS
    * - Power
      - the ratios of the table in section Power, and the share of flops
-       behind clock gates (97.2% in run flow-29)
+       behind clock gates (97.2% in release 1.5)
    * - Views
      - each level's Liberty views against its layout (``make handoff-check``)
 
@@ -979,7 +993,8 @@ These were not checked, or only in part:
 
 - The kit's extra DRC rules are left out of the sign-off runs above 10,000
   cells, the releases included. They run alone on each release's GDS (run
-  record, sections on the kit's extra DRC rules and on release 1.1).
+  record, sections on the kit's extra DRC rules and on release 1.1). On
+  release 1.5 they have given no verdict yet.
 - DRC and LVS of the top take the tiles and the SRAMs as black boxes, and
   DRC drops any marker inside them. The kit's SRAM draws Metal2 and NWell
   shapes 0.025 um inside its outline, so two SRAMs that touched broke M2.b
@@ -994,17 +1009,17 @@ These were not checked, or only in part:
 - Power and IR drop were analysed at the typical corner only. Glitch power is
   not modelled, and SRAM power is an estimate from the macro's typical Liberty.
 - The least hold slack at the fast corner is +0.070 ns in the tile and
-  +0.073 ns at the top at sign-off, and +0.050 ns in flat timing, the same at
+  +0.064 ns at the top at sign-off, and +0.050 ns in flat timing, the same at
   both grades.
 - Sign-off's own power figure is not the one given for the block. Its power
   step puts about twice the Liberty's internal energy on each flop clock-pin
   transition, so the project's power check stands in (section Power), and
   the figure is listed as open in ``signoff/pending``.
-- The layouts of run flow-29 place 4 × 24,042 + 45,635 = 141,803 cells,
-  against 140,369 in release 1.2. The clock trees that meet the slew aims
-  take more, smaller cells (155 more in a tile and about 400 more at the top
-  than in run flow-26, with less standard-cell area), and the miss is listed
-  as open in ``signoff/pending``.
+- The layouts of release 1.5 place 4 × 24,042 + 45,683 = 141,851 cells
+  (141,803 in release 1.4), against 140,369 in release 1.2. The clock trees
+  that meet the slew aims take more, smaller cells (155 more in a tile and
+  about 400 more at the top than in run flow-26, with less standard-cell
+  area), and the miss is listed as open in ``signoff/pending``.
 - The trial metal-only ECO was signed off without power and IR drop, whose
   workload is the locked testbench, which fails on it at the ``ID`` read.
   A fix inside the tile has not been tried.
