@@ -994,7 +994,8 @@ These were not checked, or only in part:
 - The kit's extra DRC rules are left out of the sign-off runs above 10,000
   cells, the releases included. They run alone on each release's GDS (run
   record, sections on the kit's extra DRC rules and on release 1.1). On
-  release 1.5 they have given no verdict yet.
+  release 1.5 they found no marker on the new top, with the tiles as black
+  boxes, whose layout passed them in release 1.4.
 - DRC and LVS of the top take the tiles and the SRAMs as black boxes, and
   DRC drops any marker inside them. The kit's SRAM draws Metal2 and NWell
   shapes 0.025 um inside its outline, so two SRAMs that touched broke M2.b
